@@ -226,18 +226,18 @@ top's strip.
 Tile timing at the ports
 ------------------------
 
-A word sampled by the tile at edge 1 gives ``map_out`` at edge 5. The top
+A word sampled by the tile at edge 1 gives ``map_out`` at edge 6. The top
 returns ``state_in`` with ``state_valid_in`` so that the tile registers it at
-edge 10, and ``symbol_out`` follows at edge 11. ``capture_out`` is the input
-register's word, registered once more (edge 2). ``stat_valid`` is a one-cycle
-pulse with the epoch's sums, registered at edge 13 of the epoch's last word.
-``monitor_valid`` marks the tapped sample's error at edge 13 as well.
+edge 11, and ``symbol_out`` follows at edge 12. ``capture_out`` is the second
+sample register's word (edge 2). ``stat_valid`` is a one-cycle pulse with the
+epoch's sums, registered at edge 14 of the epoch's last word.
+``monitor_valid`` marks the tapped sample's error at edge 14 as well.
 ``coef_update`` is a one-cycle strobe (or a level, which reloads every cycle)
 that loads ``coef_h1``, ``coef_h2`` and ``coef_level`` (level k in bits
 ``[8k+7:8k]``); the tile rebuilds its thresholds and switches its active set
 three edges after the edge that registers the strobe. The top registers the
 epoch's sums in two adder stages, steps the coefficients in a third and drives
-them through one repeater register, so that the active set changes 20 edges
+them through one repeater register, so that the active set changes 21 edges
 after the epoch's last word was sampled, as the specification requires.
 
 Sample bit order. ``sample_in`` bits ``[8i+7:8i]`` are the tile's sample i,

@@ -180,13 +180,13 @@ Coefficient timing. The slicer and the error stage read one active
 coefficient set per tile, which all eight tiles switch at the same edge and
 never in the middle of a word. Number core_clk edges, and let edge X be the
 edge at which the last word of an epoch is sampled from ``ffe_sample``. The
-set adapted from that epoch is loaded into the active registers at edge X + 20.
-A word sampled at edge E is sliced with the set held just before edge E + 1,
-and its error is computed with the set held just before edge E + 11. In
+set adapted from that epoch is loaded into the active registers at edge X + 21.
+A word sampled at edge E is sliced with the set held just before edge E + 2,
+and its error is computed with the set held just before edge E + 12. In
 continuous traffic, word w + 20 is the first that is sliced with the new set
 and word w + 10 the first whose error uses it, where w is the epoch's last
 word. An epoch that ends while the previous update is still in flight is
-applied in turn, twenty edges after its own last word.
+applied in turn, 21 edges after its own last word.
 
 A coefficient write over AXI while adaptation is frozen reaches the active
 registers within 16 core_clk cycles of the write response. Words in flight
@@ -197,9 +197,9 @@ Pipeline and latency
 --------------------
 
 No stage ever stalls, so the latency is fixed. A word sampled at the input
-register at edge 1 leaves as decisions at edge 12: it is driven on
-``fec_symbol`` in the twelfth cycle after the cycle in which it was driven on
-``ffe_sample``. The latency is 12 cycles, within the required 16.
+register at edge 1 leaves as decisions at edge 13: it is driven on
+``fec_symbol`` in the thirteenth cycle after the cycle in which it was driven on
+``ffe_sample``. The latency is 13 cycles, within the required 16.
 
 .. list-table::
    :header-rows: 1
@@ -212,29 +212,32 @@ register at edge 1 leaves as decisions at edge 12: it is driven on
      - input register, samples and valid, at the south edge
    * - 2
      - tile
+     - second sample register, clocked only for a valid word
+   * - 3
+     - tile
      - slicer: 48 compares a sample, count to 2 bits, sample maps
-   * - 3 to 5
+   * - 4 to 6
      - tile
      - prefix levels over the slice (spans 2, 4, 6), Q and the tile map at the north edge
-   * - 6 to 8
+   * - 7 to 9
      - top
      - word prefix levels (spans 2, 4, 8), P_t and W
-   * - 9
+   * - 10
      - top
      - state loop ``s_in <= W[s_in]`` and ``s_t = P_t[s_in]``
-   * - 10
-     - tile
-     - incoming state register
    * - 11
      - tile
-     - final select, decisions at the north edge
+     - incoming state register
    * - 12
+     - tile
+     - final select, decisions at the north edge
+   * - 13
      - top
      - output register, ``fec_symbol`` and ``fec_valid``
 
-The only recurrence is the loop at edge 9, a 16:1 select of the registered word
-map by the registered state. The Q prefixes wait in the tile from edge 5 to
-edge 10, and the samples travel on to the error stage with the decisions.
+The only recurrence is the loop at edge 10, a 16:1 select of the registered
+word map by the registered state. The Q prefixes wait in the tile from edge 6
+to edge 11, and the samples travel on to the error stage with the decisions.
 
 Clock gating. The input stage (49 flops a tile) is ungated and registers
 ``ffe_valid`` next to its pin. Each later stage's data registers sit behind an
@@ -243,6 +246,13 @@ every valid flop and control register is on the ungated branch. A gap therefore
 clears the valids and a reset always gets its edges. The threshold, LMS and
 coefficient registers are gated by their own enables. Each gate passes the
 clock while ``scan_en`` or ``test_mode`` is high.
+
+The slicers read the second sample register, not the input register. An
+unused port can see changing sample values with ``ffe_valid`` low (noise from
+the FFE), and the ungated input register follows them every cycle. Behind the
+gated second register the slicers, the tiles' densest logic, then stay still
+in idle. The extra stage costs one cycle of latency and 48 flops a tile, since
+the sample delay line to the error stage grows by one stage.
 
 Capture buffer
 --------------

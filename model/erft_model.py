@@ -13,9 +13,9 @@ STATES = 16
 IDENTITY = tuple(range(STATES))
 LEVELS_RESET = (-96, -32, 32, 96)
 
-LATENCY = 12
-ERROR_EDGE = 11
-UPDATE_EDGE = 20
+LATENCY = 13
+ERROR_EDGE = 12
+UPDATE_EDGE = 21
 CAPTURE_WORDS = 256
 BINS = 256
 
@@ -277,7 +277,7 @@ class Macro:
                 continue
             cycle = start_cycle + offset
             edge = cycle + 1
-            slice_coef = held_before(edge + 1)
+            slice_coef = held_before(edge + 2)
             error_coef = held_before(edge + ERROR_EDGE)
 
             previous = [state >> 2, state & 3]

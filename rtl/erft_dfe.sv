@@ -173,7 +173,7 @@ module erft_dfe
   // The top's chains are stitched in the layout
   assign scan_out[TOP_CHAINS-1:0] = '0;
 
-  // Word prefix and state loop, edges 6 to 9
+  // Word prefix and state loop, edges 7 to 10
   logic [TILES-1:1][MAP_WIDTH-1:0] prefix_map;
   logic [MAP_WIDTH-1:0]            word_map;
   logic                            word_valid;
@@ -200,7 +200,7 @@ module erft_dfe
     .tile_state_valid (tile_state_valid)
   );
 
-  // Output register, edge 12, zero while not valid
+  // Output register, edge 13, zero while not valid
   logic symbol_take;
   logic output_clock;
 

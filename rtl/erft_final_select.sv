@@ -1,8 +1,8 @@
 // Final select of the tile's decisions
 //
-// The decision parts of the six prefixes wait from edge 5 to edge 10 in a
-// delay line, so that they meet the incoming state s_t registered at edge 10.
-// Decision i is then bits [3:2] of Q_i[s_t], registered at edge 11. Every delay
+// The decision parts of the six prefixes wait from edge 6 to edge 11 in a
+// delay line, so that they meet the incoming state s_t registered at edge 11.
+// Decision i is then bits [3:2] of Q_i[s_t], registered at edge 12. Every delay
 // stage is gated by the valid bit of the word that it takes in. The selected
 // decisions are also given ahead of their register, for the error stage.
 module erft_final_select
@@ -23,7 +23,7 @@ module erft_final_select
 
   logic [HOLD_STAGES-1:0][SAMPLES_PER_TILE*SAMPLE_MAP_WIDTH-1:0] held;
 
-  // Prefix delay line, edges 6 to 10
+  // Prefix delay line, edges 7 to 11
   for (genvar k = 0; k < HOLD_STAGES; k++) begin : hold
     logic                                         hold_clock;
     logic [SAMPLES_PER_TILE*SAMPLE_MAP_WIDTH-1:0] stage;

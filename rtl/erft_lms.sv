@@ -1,9 +1,9 @@
 // Error and sign-sign statistics of one tile
 //
 // The error e = y - (L_d + p(h1, L_d1) + p(h2, L_d2)) of every decided sample
-// is registered at edge 12 with the active set held before that edge. The
+// is registered at edge 13 with the active set held before that edge. The
 // three terms are selected a cycle early, from the decisions as they leave the
-// final select and from the set that will be held after edge 11. At edge 13
+// final select and from the set that will be held after edge 12. At edge 14
 // the signs are summed into the epoch's statistics, whose registers are the
 // stat outputs themselves.
 module erft_lms
@@ -70,7 +70,7 @@ module erft_lms
 
   assign history = {selected_decisions, state[3:2], state[1:0]};
 
-  // Level and products, edge 11
+  // Level and products, edge 12
   logic                                           select_clock;
   logic [SAMPLES_PER_TILE-1:0][SAMPLE_WIDTH-1:0]  selected_levels;
   logic [SAMPLES_PER_TILE-1:0][PRODUCT_WIDTH-1:0] selected_products1;
@@ -95,7 +95,7 @@ module erft_lms
     end
   end
 
-  // Error stage, edge 12
+  // Error stage, edge 13
   logic                                         error_clock;
   logic [SAMPLES_PER_TILE-1:0][ERROR_WIDTH-1:0] errors;
   logic [SAMPLES_PER_TILE-1:0][1:0]             error_decisions;
@@ -216,7 +216,7 @@ module erft_lms
   assign stat_h1 = sums[4];
   assign stat_h2 = sums[5];
 
-  // Eye monitor tap, edge 13
+  // Eye monitor tap, edge 14
   logic                          monitor_tap;
   logic                          monitor_clock;
   logic signed [ERROR_WIDTH-1:0] tapped_error;

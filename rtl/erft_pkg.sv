@@ -32,6 +32,6 @@ package erft_pkg;
   localparam int EPOCH_LOG2_RESET = 8;
 
   // Update latency from an epoch's last input edge to the new active set
-  localparam int ADAPT_LATENCY = 20;
+  localparam int ADAPT_LATENCY = 21;
 
 endpackage

@@ -4,7 +4,7 @@
 // and the number of thresholds at or below the sample is its decision under
 // that state. The count is used rather than a thermometer decode, so an
 // unordered threshold set still gives a defined decision. The sample maps are
-// registered at edge 2 behind a clock gate that opens only for a valid word.
+// registered at edge 3 behind a clock gate that opens only for a valid word.
 module erft_slicer_bank
   import erft_pkg::*;
 (

@@ -21,7 +21,7 @@ module erft_state_loop
   logic [3:0] state;
   logic       tile_state_clock;
 
-  // Loop, edge 9
+  // Loop, edge 10
   always_ff @(posedge clock) begin
     if (reset) begin
       state <= '0;

@@ -7,6 +7,8 @@
 // boundary, and every output except scan_out comes straight from a register.
 // The registered reset_n is the tile's only reset stage. Each stage after the
 // input register is clocked through a gate that opens only for a valid word.
+// The slicers read the second sample register, which is gated, so samples
+// that change while ffe_valid is low never reach them.
 module erft_tile
   import erft_pkg::*;
 (
@@ -81,29 +83,30 @@ module erft_tile
   end
 
   // Valid bits by edge
-  // word_valid[k] marks the data registered at edge k, and the word at edge 11
+  // word_valid[k] marks the data registered at edge k, and the word at edge 12
   // is valid only when its incoming state was valid too.
-  logic [11:1] word_valid;
+  logic [12:1] word_valid;
   logic        decision_enable;
 
-  assign decision_enable = word_valid[10] & state_valid;
+  assign decision_enable = word_valid[11] & state_valid;
 
   always_ff @(posedge clk) begin
     word_valid[1] <= sample_valid_in & ~reset;
-    for (int k = 2; k <= 10; k++) begin
+    for (int k = 2; k <= 11; k++) begin
       word_valid[k] <= word_valid[k-1] & ~reset;
     end
-    word_valid[11] <= decision_enable & ~reset;
+    word_valid[12] <= decision_enable & ~reset;
     state_valid <= state_valid_in & ~reset;
   end
 
-  // Sample delay line, edges 2 to 11
-  logic [11:2][WORD_WIDTH-1:0] sample_delay;
-  logic [11:2]                 delay_enable;
+  // Sample delay line, edges 2 to 12
+  // Stage 2 is the second sample register, which feeds the slicers.
+  logic [12:2][WORD_WIDTH-1:0] sample_delay;
+  logic [12:2]                 delay_enable;
 
-  assign delay_enable = {decision_enable, word_valid[9:1]};
+  assign delay_enable = {decision_enable, word_valid[10:1]};
 
-  for (genvar k = 2; k <= 11; k++) begin : delay
+  for (genvar k = 2; k <= 12; k++) begin : delay
     logic                  delay_clock;
     logic [WORD_WIDTH-1:0] stage;
 
@@ -146,39 +149,39 @@ module erft_tile
     .next_products2 (next_products2)
   );
 
-  // Slicer, edge 2
+  // Slicer, edge 3
   logic [SAMPLES_PER_TILE*SAMPLE_MAP_WIDTH-1:0] sample_maps;
 
   erft_slicer_bank slicer_bank (
     .clk          (clk),
     .test_enable  (test_enable),
-    .sample_valid (word_valid[1]),
-    .samples      (sample_registered),
+    .sample_valid (word_valid[2]),
+    .samples      (sample_delay[2]),
     .thresholds   (thresholds),
     .sample_maps  (sample_maps)
   );
 
-  // Prefix tree, edges 3 to 5
+  // Prefix tree, edges 4 to 6
   logic [SAMPLES_PER_TILE*SAMPLE_MAP_WIDTH-1:0] prefix_decisions;
 
   erft_tile_prefix tile_prefix (
     .clk              (clk),
     .test_enable      (test_enable),
-    .maps_valid       (word_valid[2]),
-    .span2_valid      (word_valid[3]),
-    .span4_valid      (word_valid[4]),
+    .maps_valid       (word_valid[3]),
+    .span2_valid      (word_valid[4]),
+    .span4_valid      (word_valid[5]),
     .sample_maps      (sample_maps),
     .prefix_decisions (prefix_decisions),
     .tile_map         (map_out)
   );
 
-  // Final select, edges 6 to 11
+  // Final select, edges 7 to 12
   logic [2*SAMPLES_PER_TILE-1:0] selected_decisions;
 
   erft_final_select final_select (
     .clk                (clk),
     .test_enable        (test_enable),
-    .hold_valid         (word_valid[9:5]),
+    .hold_valid         (word_valid[10:6]),
     .decision_enable    (decision_enable),
     .prefix_decisions   (prefix_decisions),
     .state              (state_registered),
@@ -186,19 +189,19 @@ module erft_tile
     .decisions          (symbol_out)
   );
 
-  // Error and statistics, edges 11 to 13
+  // Error and statistics, edges 12 to 14
   erft_lms lms (
     .clk                (clk),
     .test_enable        (test_enable),
     .reset              (reset),
     .word_enable        (decision_enable),
-    .word_valid         (word_valid[11]),
+    .word_valid         (word_valid[12]),
     .selected_decisions (selected_decisions),
     .state              (state_registered),
     .next_levels        (next_levels),
     .next_products1     (next_products1),
     .next_products2     (next_products2),
-    .samples            (sample_delay[11]),
+    .samples            (sample_delay[12]),
     .decisions          (symbol_out),
     .lms_enable         (lms_enable_registered),
     .epoch_log2         (epoch_length),
@@ -213,8 +216,8 @@ module erft_tile
   );
 
   // Outputs
-  assign map_valid_out = word_valid[5];
-  assign symbol_valid_out = word_valid[11];
+  assign map_valid_out = word_valid[6];
+  assign symbol_valid_out = word_valid[12];
   assign capture_out = sample_delay[2];
   assign capture_valid_out = word_valid[2];
 

@@ -1,7 +1,7 @@
 // Word-level prefix tree over the eight tile maps
 //
 // The tile maps are combined in a three-level Sklansky tree, one level per
-// edge from 6 to 8, so that the registers of each level hold prefixes that span
+// edge from 7 to 9, so that the registers of each level hold prefixes that span
 // 2, 4 and 8 tiles. The last level holds the inclusive prefix of every tile,
 // which is the exclusive prefix of the tile after it, and the word map. Each
 // level's maps are clocked through a gate that opens only for a valid word.
@@ -30,7 +30,7 @@ module erft_word_prefix
   logic [TILES-1:0][MAP_WIDTH-1:0] span8;
   logic                            span8_clock;
 
-  // Span 2, edge 6
+  // Span 2, edge 7
   for (genvar t = 0; t < TILES; t++) begin : g_span2
     if (t % 2 == 1) begin : g_compose
       erft_map_compose u_compose (
@@ -54,7 +54,7 @@ module erft_word_prefix
     span2 <= span2_next;
   end
 
-  // Span 4, edge 7
+  // Span 4, edge 8
   for (genvar t = 0; t < TILES; t++) begin : g_span4
     if (t % 4 >= 2) begin : g_compose
       erft_map_compose u_compose (
@@ -78,7 +78,7 @@ module erft_word_prefix
     span4 <= span4_next;
   end
 
-  // Span 8, edge 8
+  // Span 8, edge 9
   for (genvar t = 0; t < TILES; t++) begin : g_span8
     if (t >= 4) begin : g_compose
       erft_map_compose u_compose (

@@ -34,7 +34,7 @@ module erft_dfe_tb;
   localparam logic [1:0] DECERR = 2'b11;
 
   // Timing of the specification
-  localparam int LATENCY = 12;
+  localparam int LATENCY = 13;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int TDR_RESET_TCK_CYCLES = 4;
