@@ -67,8 +67,13 @@ lassign [master_size erft_tile] tile_width tile_height
 # The SRAMs stand over the north pins of tiles 0 and 1 and block M1 to M4,
 # so the strip keeps a band between the tile row and the SRAMs where those
 # pins escape. Without it, global routing of run top-2 overflowed in 13,000
-# places, nearly all over tiles 0 and 1 and above the SRAMs.
-set pin_band 12.0
+# places, nearly all over tiles 0 and 1 and above the SRAMs. The band is also
+# the only place where M2 and M4 cross the SRAM block from west to east:
+# with 12 um, run top-4 still overflowed over the eye monitor's SRAMs, where
+# the west pins' nets and all the SRAMs' own nets pass on M6 alone. At 22 um
+# it adds about 900 horizontal tracks there, and brings the top's
+# utilization down to the 53% that the channels at their limit could not.
+set pin_band 22.0
 set strip_height [snap_up [expr {$sram_height + 2 * $halo + $pin_band + $track_grid}] $row_height]
 set core_height [snap_up [expr {$tile_height + $strip_height}] $row_height]
 

@@ -72,6 +72,11 @@ set columns [list [list [lindex $tall 0]] [list [lindex $tall 1]] [list [lindex 
 # Each channel holds about five hold buffers for every SRAM input, at a low
 # fill, because the repair that adds them comes after placement.
 set buffer_area [expr {0.216 * 0.27}]
+# The channel also carries each pin's route on M3, M5 and M7 down to the
+# band under the SRAMs or up to M6 over them. At 8.2 um, run top-4 overflowed
+# on M4 and M5 in the channel that holds three SRAMs' pins. The strip is as
+# wide as the tile row, so a wider channel costs no core area.
+set min_channel 16.0
 set buffer_fill 0.25
 set sram_height [height_of [lindex $tall 0]]
 proc input_count {insts} {
@@ -97,7 +102,7 @@ set x [snap_up [expr {$core_left + $west_band}] $macro_grid]
 set channels {}
 foreach {west east} $columns {
   set inputs [input_count [concat $west $east]]
-  set channel [snap_up [expr {2 * $halo + 5 * $inputs * $buffer_area / ($buffer_fill * $sram_height)}] $macro_grid]
+  set channel [snap_up [expr {max($min_channel, 2 * $halo + 5 * $inputs * $buffer_area / ($buffer_fill * $sram_height))}] $macro_grid]
   foreach inst $west {
     place_fixed $inst $x $sram_bottom MY
   }
