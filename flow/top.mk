@@ -39,7 +39,7 @@ TOP_SDC := $(wildcard $(CURDIR)/constraints/erft_dfe/*.sdc)
 # The tile's timing views enter at the clock tree, where the top is first
 # repaired against them, so a new tile abstract with the same pins redoes
 # the top from there.
-TOP_SYNTH_INPUTS := $(TOP_CONFIG) $(TOP_VERILOG) constraints/erft_dfe/func.sdc $(TILE_LEF)
+TOP_SYNTH_INPUTS := $(TOP_CONFIG) $(TOP_VERILOG) constraints/erft_dfe/func.sdc constraints/erft_dfe/flow.sdc $(TILE_LEF)
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TILE_LEF) $(addprefix $(TOP_SCRIPTS)/,die.tcl floorplan.tcl bumps.tcl pdn.tcl) \
   $(addprefix flow/common/,scan_swap.tcl vt_swap.tcl check_flow.tcl)
 TOP_PLACE_INPUTS := $(TOP_CONFIG) $(TOP_SCRIPTS)/ports.tcl $(TOP_SCRIPTS)/place.tcl flow/common/scan_stitch.tcl flow/common/check_flow.tcl
@@ -52,7 +52,7 @@ TOP_CHECK_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/check $(TOP_SCRIPTS)/chec
 TOP_TIMING_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/timing $(TOP_SCRIPTS)/timing.tcl $(TOP_SDC))
 TOP_IMAGE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/image $(TOP_SCRIPTS)/image.tcl)
 TOP_CTS_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS)/cts_pre.tcl $(TOP_SCRIPTS)/cts_post.tcl \
-  flow/common/cts_pre.tcl flow/common/clock_balance.tcl constraints/erft_dfe/func.sdc $(TILE_ABSTRACT)/erft_tile_slow.latency \
+  flow/common/cts_pre.tcl flow/common/clock_balance.tcl constraints/erft_dfe/func.sdc constraints/erft_dfe/flow.sdc $(TILE_ABSTRACT)/erft_tile_slow.latency \
   $(TILE_LIB_SLOW) $(TILE_LIB_FAST))
 TOP_GRT_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/grt $(TOP_CONFIG) flow/top.mk)
 TOP_ROUTE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/route $(TOP_CONFIG))

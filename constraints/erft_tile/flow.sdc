@@ -19,9 +19,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Samples on the south edge
+# The top wires these ports straight to the tile's pins, so the tile owns
+# their hold. At the top the capture clock comes through about 0.8 ns of
+# tree whose 5% early derate the tile never sees: run top-5 read -28.9 ps at
+# sample_in after its clock tree. The early minimum makes the tile's own hold
+# repair add that delay.
 set sample_inputs [get_ports {sample_in[*] sample_valid_in}]
 set_input_delay {*}$outside -max 420 $sample_inputs
-set_input_delay {*}$outside -min 0 $sample_inputs
+set_input_delay {*}$outside -min -45 $sample_inputs
 
 # Registered inputs from the strip
 set strip_inputs [get_ports {reset_n state_in[*] state_valid_in coef_* lms_enable epoch_log2[*] monitor_select[*]}]

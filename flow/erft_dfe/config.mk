@@ -22,8 +22,13 @@ export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(SRAM_LIBS)
 # Synthesis at the slow corner
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_ROOT)/constraints/erft_dfe/func.sdc
+# The flow copies its SDC into the results, so flow.sdc finds func.sdc by
+# TOP_SDC_DIR, and synthesis gets the core period here since flow.sdc has
+# no clock of its own.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/erft_dfe/flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
+export TOP_SDC_DIR = $(PROJECT_ROOT)/constraints/erft_dfe
+export ABC_CLOCK_PERIOD_IN_PS = 941.18
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
