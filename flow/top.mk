@@ -122,5 +122,25 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL_STAMP)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds ;
 
+# Hold ECO on the routed database, finished and streamed out as the eco
+# variant. The flow's run target pipes its log through tee, so the rule
+# checks for the database itself.
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/erft_dfe/eco
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_STAMP := $(shell echo "$(TOP_ECO_HOLD_MARGIN)" | flow/stamp.sh $(TOP_STAMPS)/eco /dev/stdin $(TOP_SCRIPTS)/eco.tcl)
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_STAMP)
+	rm -f $@
+	ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_FINAL_STAMP)
+	$(TOP_ORFS) FLOW_VARIANT=eco do-finish
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
+
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_STAMPS)

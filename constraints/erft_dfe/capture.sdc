@@ -11,6 +11,20 @@ for {set group 0} {$group < 4} {incr group} {
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Pin skew among the test clocks
+# The tester's four clocks reach the pins up to 20 ps apart (integration
+# notes, "Clocks"), and in capture every path between groups is timed as
+# synchronous. Each pair of groups carries the skew in an inter-clock
+# uncertainty, which OpenSTA uses in place of the clock's own 28 and 8 ps.
+set pin_skew 20
+foreach launch {test_clk0 test_clk1 test_clk2 test_clk3} {
+  foreach capture {test_clk0 test_clk1 test_clk2 test_clk3} {
+    if {$launch eq $capture} continue
+    set_clock_uncertainty -setup [expr {28 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}
+
 # Capture: the group muxes pass the test clocks, and every scan flop takes D
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

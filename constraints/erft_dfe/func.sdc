@@ -11,6 +11,18 @@ create_clock -name test_clk0 -period 5000 [get_ports {test_clk[0]}]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Pin skew between core_clk and axi_clk
+# The two clocks come from different sources on different pins, and the chip
+# may deliver their rising edges up to 20 ps apart either way (integration
+# notes, "Clocks"). The macro's own tree and OCV don't cover that, so the
+# paths between them carry it in an inter-clock uncertainty. OpenSTA uses an
+# inter-clock value in place of the clock's own, so it includes the 28 and 8 ps.
+set pin_skew 20
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -setup [expr {28 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # Functional mode: the group muxes pass core_clk and axi_clk, and scan is off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

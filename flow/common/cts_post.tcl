@@ -16,6 +16,11 @@ balance_clock_branches [clock_gate_branches] slow BUFx2_ASAP7_75t_L 6
 # Port budgets again, now that the mean arrival has moved
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# HB delay cells, barred with the other cells under x1, are freed for hold.
+# The sample inputs need about 65 ps each at FF, which took 3,400 BUFx2 and
+# 6% of the tile's cell area before.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing_helper
 
 set result [catch {detailed_placement} message]

@@ -37,6 +37,32 @@ for {set group 1} {$group < 4} {incr group} {
   $pin disconnect
   $pin connect $spine_net
 }
+
+# test_clk[0] is also the TDR's clock, whose tree the builder buffers from
+# the port, and the balancing below delays that tree by about 400 ps to meet
+# the others. The test inputs of group 0's mux and the AXI mux go back on the
+# port's own net, so that in the test modes group 0 gets test_clk[0] as
+# early as the other groups get theirs. Run top-4 had them behind the delay,
+# and capture hold from tiles 2 to 7 into the top missed by about 500 ps.
+set test_clock_net [[$block findBTerm {test_clk[0]}] getNet]
+foreach name {{g_group\[0\].u_clock_mux.mux} u_axi_clock_mux.mux} {
+  set mux [$block findInst $name]
+  if {$mux eq "NULL"} {
+    utl::error FLW 925 "No clock mux $name."
+  }
+  foreach iterm [$mux getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || $net eq $test_clock_net} {
+      continue
+    }
+    if {[clock_root_net $net] eq $test_clock_net} {
+      $iterm disconnect
+      $iterm connect $test_clock_net
+      puts "Put $name [[$iterm getMTerm] getName] back on [$test_clock_net getName]."
+    }
+  }
+}
+
 set removed 1
 set buffers_removed 0
 while {$removed} {

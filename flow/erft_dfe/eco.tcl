@@ -1,0 +1,105 @@
+# Hold ECO on the routed top
+#
+# Reads the flow's routed database, extracts it, and repairs the hold misses
+# that remain at either corner with delay cells. Only new and resized cells
+# move, and only the nets whose pins changed or moved are routed again. The
+# result is the routed database of the eco variant, which the flow then
+# finishes and streams out as usual.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set out $::env(ECO_RESULTS)
+file mkdir $out
+
+define_process_corner -ext_model_index 0 X
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_slack {label} {
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO %s %s: setup %.1f ps, hold %.1f ps" $label $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+
+# Parasitics of the routed wires
+extract_corners $out/eco_before.spef
+report_slack before
+
+# Cells as they stand
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Hold repair with delay cells, the other cells fixed in place
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+
+# Fill and supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_corners $out/eco_after.spef
+report_slack after
+
+write_db $out/5_route.odb
+write_sdc -no_timestamp $out/5_route.sdc
