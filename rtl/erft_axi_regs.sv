@@ -10,7 +10,9 @@
 module erft_axi_regs (
   input  logic        clock,
   input  logic        axi_reset,
+  input  logic        axi_reset_request,
   input  logic        core_reset,
+  input  logic        core_reset_request,
 
   // AXI4-Lite
   input  logic [15:0] s_axi_awaddr,
@@ -207,7 +209,7 @@ module erft_axi_regs (
     end else begin
       case (state)
         IDLE: begin
-          if (!core_reset) begin
+          if (!axi_reset_request && !core_reset && !core_reset_request) begin
             if (aw_valid && w_valid) begin
               s_axi_awready <= 1'b1;
               s_axi_wready <= 1'b1;

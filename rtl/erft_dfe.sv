@@ -87,8 +87,10 @@ module erft_dfe
   logic core_reset_sync_n;
   logic core_reset_n;
   logic core_reset;
+  logic axi_reset_sync_n;
   logic axi_reset_n;
   logic axi_reset;
+  logic axi_reset_request;
 
   erft_reset_sync u_core_reset_sync (
     .clock       (core_clock),
@@ -96,20 +98,36 @@ module erft_dfe
     .reset_out_n (core_reset_sync_n)
   );
 
-  // Distribution register, the tiles register it once more
+  // Distribution registers, the tiles register it once more
+  // The AXI slave sees the synchronized request two core edges before the
+  // core logic is in reset, one axi_clk period. A READY raised just before the
+  // request then ends its handshake while the core logic still runs.
+  logic core_reset_delay_n;
+  logic core_reset_request;
+
   always_ff @(posedge core_clock) begin
-    core_reset_n <= core_reset_sync_n;
+    core_reset_delay_n <= core_reset_sync_n;
+    core_reset_n <= core_reset_delay_n;
   end
 
   assign core_reset = !core_reset_n;
+  assign core_reset_request = !core_reset_sync_n;
 
   erft_reset_sync u_axi_reset_sync (
     .clock       (axi_clock),
     .reset_in_n  (axi_rst_n),
-    .reset_out_n (axi_reset_n)
+    .reset_out_n (axi_reset_sync_n)
   );
 
+  // The AXI slave drops READY on the synchronized request and acts on its
+  // reset one axi_clk edge later, so no handshake ends at an edge where it
+  // is already in reset.
+  always_ff @(posedge axi_clock) begin
+    axi_reset_n <= axi_reset_sync_n;
+  end
+
   assign axi_reset = !axi_reset_n;
+  assign axi_reset_request = !axi_reset_sync_n;
 
   // Tiles
   logic [TILES-1:0][MAP_WIDTH-1:0]          tile_map;
@@ -258,7 +276,9 @@ module erft_dfe
   erft_axi_regs u_axi_regs (
     .clock                 (axi_clock),
     .axi_reset             (axi_reset),
+    .axi_reset_request     (axi_reset_request),
     .core_reset            (core_reset),
+    .core_reset_request    (core_reset_request),
     .s_axi_awaddr          (s_axi_awaddr),
     .s_axi_awvalid         (s_axi_awvalid),
     .s_axi_awready         (s_axi_awready),
