@@ -315,6 +315,40 @@ def idle(rng, out):
               "per valid word: fec_symbol")
 
 
+# Idle with noise on the samples: ffe_valid stays low while every sample takes
+# a uniformly random code each cycle, as on an unused lane whose FFE still runs.
+# The noise must neither step the state loop nor reach the decisions of the
+# bursts around it.
+IDLE_NOISE_CYCLES = 2000
+IDLE_NOISE_GAP = 99
+
+
+def idle_noise(rng, out):
+    coef = model.Coefficients(64, 16, model.LEVELS_RESET)
+    channel = Channel(rng, model.LEVELS_RESET, 0.5, 0.12, 5.0, chains=0.25, coef=coef)
+    parts = [
+        [(True, channel.word()) for _ in range(16)],
+        [(False, junk_word(rng)) for _ in range(IDLE_NOISE_CYCLES)],
+        [(True, channel.word()) for _ in range(16)],
+        [(False, junk_word(rng)) for _ in range(IDLE_NOISE_GAP)],
+        [(True, channel.word()) for _ in range(32)],
+    ]
+    cycles = [cycle for part in parts for cycle in part]
+    result = model.Macro(coef=coef).run(cycles)
+    assert state_sensitive(cycles, coef) > 0.15
+    quiet = model.Macro(coef=coef).run([cycle for cycle in cycles if cycle[0]])
+    assert quiet.decisions == result.decisions
+
+    write_hex(out / "idle_noise_config.hex", 32, [*coef.registers(), *(len(part) for part in parts)],
+              "COEF_H, COEF_L, then the cycles of the five parts: burst, idle, burst, gap, burst")
+    write_hex(out / "idle_noise_traffic.hex", 388, [traffic_value(v, s) for v, s in cycles],
+              "per cycle: [384] ffe_valid, [383:0] ffe_sample; random samples whenever ffe_valid is low")
+    write_hex(out / "idle_noise_decisions.hex", 96,
+              [model.decisions_value(d) for d in result.decisions],
+              "per valid word: fec_symbol")
+    return result, sum(not valid for valid, _ in cycles)
+
+
 def serial_check(rng, out, entries):
     values = []
     for _ in range(entries):
@@ -874,6 +908,7 @@ def main():
     result = workload(random.Random(101), out, args.workload_words)
     decisions, updates, final, rejected = gaps(random.Random(202), out)
     idle(random.Random(303), out)
+    noise_result, noise_cycles = idle_noise(random.Random(606), out)
     serial_check(random.Random(404), out, 64)
     script = epochs(random.Random(505), out)
 
@@ -884,6 +919,8 @@ def main():
     print(f"epochs: {len(script.rows)} segments, {len(script.decisions)} words, {len(script.misses)} "
           f"epochs checked, {script.misses.count(0)} with every sum on its target and none off by more "
           f"than {max(script.misses)}")
+    print(f"idle_noise: {len(noise_result.decisions)} words, {noise_cycles} cycles of random samples "
+          f"with ffe_valid low")
     return 0
 
 

@@ -15,7 +15,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 LIMIT = 0.15
 MIN_ANNOTATED = 0.98
-RUNS = ("idle", "workload")
+IDLE_RUNS = ("idle", "idle_noise")
+RUNS = (*IDLE_RUNS, "workload")
 TILES = [f"g_tile[{t}].u_tile" for t in range(8)]
 SCOPE = "power_window/bench/dut"
 BUILD_LIMIT = 2 * 3600
@@ -333,6 +334,7 @@ def main():
     parser.add_argument("--sdc", default=str(ROOT / "constraints/erft_dfe/func.sdc"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--idle-vcd", help="window VCD of the idle run, in place of simulating it")
+    parser.add_argument("--idle-noise-vcd", help="window VCD of the idle_noise run, in place of simulating it")
     parser.add_argument("--workload-vcd", help="window VCD of the workload run, in place of simulating it")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -355,9 +357,7 @@ def main():
 
 def measure(args, out, report):
     flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-    given = {"idle": args.idle_vcd, "workload": args.workload_vcd}
-    if bool(given["idle"]) != bool(given["workload"]):
-        raise Failure("give both activity files or neither")
+    given = {"idle": args.idle_vcd, "idle_noise": args.idle_noise_vcd, "workload": args.workload_vcd}
     if args.no_parasitics and (args.top_spef or args.tile_spef):
         raise Failure("--no-parasitics goes without --top-spef and --tile-spef")
     if not args.no_parasitics and not (args.top_spef and args.tile_spef):
@@ -421,13 +421,16 @@ def measure(args, out, report):
     report.append(f"Cell models     {len(used) - len(physical)} cell types from the typical Liberty, "
                   f"{len(physical)} physical-only")
 
-    # Activity over each run's window
-    if given["idle"]:
-        activity = {name: Path(given[name]).resolve() for name in RUNS}
-        for name in RUNS:
+    # Activity over each run's window. A run whose VCD is given is not
+    # simulated, so the given files must come from the same netlists.
+    activity = {}
+    for name in RUNS:
+        if given[name]:
+            activity[name] = Path(given[name]).resolve()
             report.append(f"Activity of the {name} run given: {activity[name]}")
-    else:
-        activity = simulate(args, design, period, work, report)
+    missing = [name for name in RUNS if name not in activity]
+    if missing:
+        activity.update(simulate(args, design, period, work, report, missing))
 
     # Power, one timer session a run
     liberty = [str(p) for p in libraries] + [str(flow_home / f"platforms/asap7/lib/NLDM/{s}.lib")
@@ -469,7 +472,7 @@ def measure(args, out, report):
 # One build of the bench on the netlists. Each run goes first in full, which
 # must pass the bench and gives the window, and then again with the dump,
 # which stops at the window's end.
-def simulate(args, design, period, work, report):
+def simulate(args, design, period, work, report, names):
     bench = [str(ROOT / f) for f in design["bench"]["files"]]
     srams = [str(ROOT / "tb/models/fakeram_256x128.sv"), str(ROOT / "tb/models/fakeram_256x64.sv")]
     netlists = [str(Path(args.top_netlist).resolve()), str(Path(args.tile_netlist).resolve())]
@@ -506,9 +509,9 @@ def simulate(args, design, period, work, report):
         raw.unlink()
         return took, size
 
-    with ThreadPoolExecutor(2) as pool:
-        futures = {name: pool.submit(gate_run, name) for name in RUNS}
-        for name in RUNS:
+    with ThreadPoolExecutor(max(1, min(len(names), args.threads))) as pool:
+        futures = {name: pool.submit(gate_run, name) for name in names}
+        for name in names:
             took, size = futures[name].result()
             start_ns, end_ns = windows[name]
             report.append(f"Gate-level {name} run passed the bench ({took:.0f} s for both runs), window "
@@ -595,37 +598,41 @@ def judge(results, report, development):
         if abs(design - counted) > 1e-3 * design:
             failures.append(f"{name}: the instances add up to {counted:.6e} W, the design to {design:.6e} W")
 
-    idle, workload = total("idle"), total("workload")
+    workload = total("workload")
     if workload <= 0.0:
         raise Failure("the workload's power is zero")
-    ratio = idle / workload
 
     report.append("")
     report.append("Standard-cell power (mW), SRAMs apart")
     report.append("")
-    report.append(f"| {'Part':24s} | {'Idle':>9s} | {'Workload':>9s} | {'Idle share':>10s} |")
-    report.append(f"|{'-' * 26}|{'-' * 11}|{'-' * 11}|{'-' * 12}|")
+    report.append(f"| {'Part':24s} | {'Idle':>9s} | {'Noise':>9s} | {'Workload':>9s} | {'Idle share':>10s} "
+                  f"| {'Noise share':>11s} |")
+    report.append(f"|{'-' * 26}|{'-' * 11}|{'-' * 11}|{'-' * 11}|{'-' * 12}|{'-' * 13}|")
 
-    def row(label, a, b):
-        share = f"{100 * a / b:9.1f}%" if b > 0 else f"{'-':>10s}"
-        report.append(f"| {label:24s} | {1e3 * a:9.3f} | {1e3 * b:9.3f} | {share} |")
+    def row(label, figure):
+        idle, noise, full = (figure(name) for name in RUNS)
+        shares = [f"{100 * part / full:.1f}%" if full > 0 else "-" for part in (idle, noise)]
+        report.append(f"| {label:24s} | {1e3 * idle:9.3f} | {1e3 * noise:9.3f} | {1e3 * full:9.3f} "
+                      f"| {shares[0]:>10s} | {shares[1]:>11s} |")
 
     for level_name, level_set in (("top", ["top"]), ("tiles", TILES)):
-        row(level_name, sum(total("idle", lv) for lv in level_set), sum(total("workload", lv) for lv in level_set))
+        row(level_name, lambda name: sum(total(name, lv) for lv in level_set))
         for group in groups:
-            row(f"  {group}", sum(total("idle", lv, group) for lv in level_set),
-                sum(total("workload", lv, group) for lv in level_set))
+            row(f"  {group}", lambda name: sum(total(name, lv, group) for lv in level_set))
     for tile in TILES:
-        row(tile, total("idle", tile), total("workload", tile))
+        row(tile, lambda name: total(name, tile))
     for column, label in ((0, "internal"), (1, "switching"), (2, "leakage")):
-        row(label, total("idle", column=column), total("workload", column=column))
-    row("total", idle, workload)
+        row(label, lambda name: total(name, column=column))
+    row("total", total)
     report.append("")
-    report.append(f"SRAMs, from their Liberty and not counted: idle {1e3 * sram('idle'):.3f} mW, "
-                  f"workload {1e3 * sram('workload'):.3f} mW")
-    report.append(f"Idle is {100 * ratio:.2f}% of full load, limit {100 * LIMIT:.0f}%")
-    if ratio > LIMIT:
-        failures.append(f"idle power is {100 * ratio:.2f}% of full load, over {100 * LIMIT:.0f}%")
+    report.append("Noise: the idle_noise run, random samples with ffe_valid low")
+    report.append("SRAMs, from their Liberty and not counted: "
+                  + ", ".join(f"{name} {1e3 * sram(name):.3f} mW" for name in RUNS))
+    for name in IDLE_RUNS:
+        ratio = total(name) / workload
+        report.append(f"{name} is {100 * ratio:.2f}% of full load, limit {100 * LIMIT:.0f}%")
+        if ratio > LIMIT:
+            failures.append(f"{name} power is {100 * ratio:.2f}% of full load, over {100 * LIMIT:.0f}%")
     if development:
         failures.append("no extracted parasitics were read, so this run is for development only")
     for failure in failures:

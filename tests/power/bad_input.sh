@@ -2,13 +2,13 @@
 # scripts/idle_power.py and scripts/shift_ir.py must fail on bad inputs.
 # Each case repeats a finished run (its command.json) with one input spoiled:
 #   tests/power/bad_input.sh [IDLE_RUN] [SHIFT_RUN]
-# The runs default to build/power/idle and build/power/shift.
+# The runs default to build/power/idle and build/power/shift, and a SHIFT_RUN
+# of - leaves out the shift_ir.py cases. The cases run in bad_input beside
+# IDLE_RUN.
 set -u
 cd "$(dirname "$0")/../.."
 idle_run=${1:-build/power/idle}
 shift_run=${2:-build/power/shift}
-work=$PWD/build/power/bad_input
-mkdir -p "$work"
 status=0
 
 # Repeat a run with changed options: SCRIPT RUN OUT, then OPTION VALUE pairs,
@@ -29,26 +29,54 @@ expect() {
     fi
 }
 
-for run in "$idle_run" "$shift_run"; do
+runs=("$idle_run")
+[ "$shift_run" = - ] || runs+=("$shift_run")
+for run in "${runs[@]}"; do
     if [ ! -f "$run/command.json" ]; then
         echo "MISSED: no finished run in $run"
         exit 1
     fi
 done
+for name in idle idle_noise workload; do
+    if [ ! -s "$idle_run/sim/$name.vcd" ]; then
+        echo "MISSED: no $name activity in $idle_run/sim"
+        exit 1
+    fi
+done
 idle_run=$(cd "$idle_run" && pwd)
-shift_run=$(cd "$shift_run" && pwd)
+work=$(dirname "$idle_run")/bad_input
+mkdir -p "$work"
+
+# Activity of the finished run, with the runs named in pairs swapped
+activity() {
+    local idle=idle noise=idle_noise workload=workload
+    case ${1:-} in
+        idle) idle=workload workload=idle ;;
+        idle_noise) noise=workload workload=idle_noise ;;
+    esac
+    echo --idle-vcd "$idle_run/sim/$idle.vcd" --idle-noise-vcd "$idle_run/sim/$noise.vcd" \
+        --workload-vcd "$idle_run/sim/$workload.vcd"
+}
 
 # Idle and workload activity swapped: idle is then far over 15% of full load
-repeat scripts/idle_power.py "$idle_run" "$work/swapped" \
-    --idle-vcd "$idle_run/sim/workload.vcd" --workload-vcd "$idle_run/sim/idle.vcd" \
-    > "$work/swapped.log" 2>&1
+repeat scripts/idle_power.py "$idle_run" "$work/swapped" $(activity idle) > "$work/swapped.log" 2>&1
 expect "idle and workload activity swapped" "FAIL: idle power is .* of full load" $? "$work/swapped.log"
 
+# The same with the idle_noise run
+repeat scripts/idle_power.py "$idle_run" "$work/swapped_noise" $(activity idle_noise) \
+    > "$work/swapped_noise.log" 2>&1
+expect "idle_noise and workload activity swapped" "FAIL: idle_noise power is .* of full load" $? \
+    "$work/swapped_noise.log"
+
 # A tile parasitics file that is not there
-repeat scripts/idle_power.py "$idle_run" "$work/no_spef" \
-    --idle-vcd "$idle_run/sim/idle.vcd" --workload-vcd "$idle_run/sim/workload.vcd" \
+repeat scripts/idle_power.py "$idle_run" "$work/no_spef" $(activity) \
     --no-parasitics - --tile-spef "$work/none.spef" > "$work/no_spef.log" 2>&1
 expect "a missing parasitics file" "FAIL: missing input" $? "$work/no_spef.log"
+
+if [ "$shift_run" = - ]; then
+    exit $status
+fi
+shift_run=$(cd "$shift_run" && pwd)
 
 # Shift activity 40 times over: the drop is then far over 3%
 repeat scripts/shift_ir.py "$shift_run" "$work/scaled" --scale 40 > "$work/scaled.log" 2>&1
