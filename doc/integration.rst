@@ -27,6 +27,29 @@ synchronized, so a skew between them at the pins comes straight off the timed
 paths. The four test clocks are asynchronous to both, and test_clk[0] must be
 the TAP's TCK, because the TDR runs on it.
 
+The chip must meet these limits at the macro pins at every corner, its own
+on-chip variation included, with either clock the later one. The macro's SDC
+carries the skew on every path between the clocks concerned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Modes
+     - Largest skew of the rising edges
+   * - ``core_clk`` and ``axi_clk``
+     - func, mbist
+     - 20 ps
+   * - ``test_clk[0]`` to ``test_clk[3]``, any two
+     - capture
+     - 20 ps
+
+The limit for core_clk and axi_clk is easiest to meet when the divider is
+clocked from the core_clk net close to the PHY and both clocks are balanced to
+the macro pins in the chip's own tree. The chip's timing run can check it with
+axi_clk as a generated clock of core_clk and the two pins as sinks. The four
+test clocks should come from one source in capture.
+
 Resets
 ------
 
@@ -81,13 +104,43 @@ length, flops in shift order and the parity of each flop and of scan_out
 against scan_in. It becomes part of the hand-off once the top is routed. The TDR is selected by the chip's TAP through ``tdr_sel`` and
 driven by its capture, shift and update strobes.
 
+The chip's test controller changes ``scan_en`` only while all four test
+clocks are stopped low, in the quiet interval of the specification (Test,
+"Scan enable"). With the 5 ns test period this leaves out two clock periods
+before each capture pulse and one after it. Times are at the macro pins,
+counted from T, the last load edge of ``test_clk[0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Event
+   * - T + 1.25g ns
+     - last load edge of ``test_clk[g]``
+   * - T + 6.25 ns
+     - ``test_clk[3]`` falls, all four clocks are low
+   * - T + 7.5 to T + 10 ns
+     - ``scan_en`` falls
+   * - T + 15 ns
+     - capture pulse, all four clocks rise together
+   * - T + 18.75 to T + 20 ns
+     - ``scan_en`` rises
+   * - T + 25 + 1.25g ns
+     - first unload edge of ``test_clk[g]``
+
+No test clock pulses at T + 5, T + 10 and T + 20 ns. Any skew that the chip
+adds between ``scan_en`` and the test clocks must stay within the 2.5 ns
+window before the capture and the 1.25 ns window after it.
+
 Idle
 ----
 
 An unused lane is left with ``ffe_valid`` low, adaptation frozen
 (``CTRL.ADAPT_EN`` = 0), the eye monitor and capture stopped, and core_clk
 running at the macro root. The per-stage clock gates in the tiles then stop
-most of the clock tree.
+most of the clock tree. ``ffe_sample`` may carry noise meanwhile: only the
+ungated input register follows it, and the slicers behind the gated second
+sample register stay still.
 
 Hand-off views
 --------------

@@ -311,6 +311,15 @@ Clocks and modes
 Uncertainty is 28 ps for setup and 8 ps for hold on every clock, with 5% OCV.
 Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF.
 
+Skew at the pins. core_clk and axi_clk come from different sources on
+different pins, and in capture so do the four test clocks. The chip may
+deliver their rising edges up to 20 ps apart, either clock the later one
+(:doc:`integration`, "Clocks"). The macro's OCV covers only its own tree, so
+paths between core_clk and axi_clk, and in capture between two test clock
+groups, carry another 20 ps in an inter-clock uncertainty: 48 ps for setup and
+28 ps for hold. The timer uses an inter-clock value in place of the clock's
+own, which is why the SDC gives the sums.
+
 .. list-table::
    :header-rows: 1
 
@@ -408,10 +417,22 @@ tile's own insertion delay, so that every register sees the clock within 30 ps
 of the common mean at each corner. The four test clock routes are matched so
 that the groups stay aligned in capture.
 
-Idle (``ffe_valid`` low with the samples held, adaptation frozen, the monitor
-and capture stopped, core_clk running) must draw at most
-15% of the full-load cell power. Most of that is in the tile trees, which is
-why each tile gates its pipeline per stage.
+Idle (``ffe_valid`` low, adaptation frozen, the monitor and capture stopped,
+core_clk running) must draw at most 15% of the full-load cell power, whatever
+the FFE drives on ``ffe_sample`` meanwhile. Most of that is in the tile trees,
+which is why each tile gates its pipeline per stage. Idle is measured twice,
+with the samples held and with random samples every cycle.
+
+Aging of parked branches. On an unused lane the clock gates hold their
+branches low for years while the ungated branches and the top's trees keep
+toggling, and bias temperature instability slows the parked clock cells more
+than the running ones. We take the end-of-life difference as 10% of the delay
+of a parked branch's clock cells, its gate included. This is an estimate, since
+the kit has no aging models. Every path between a parked and a running branch
+must keep its hold and setup slack at SS and FF with those cells 10% late on
+top of the 5% OCV, which ``scripts/clock_aging.py`` checks on each level. The
+clock path from a gate to its registers should stay within about 150 ps at
+SS, so that the shift stays inside the flow's 20 ps hold margin.
 
 Power
 -----
@@ -441,6 +462,25 @@ of each other, and each lies inside one tile or the top: ten chains a tile and
 ten at the top, 90 in all. The plan's estimate of 4,300 top flops gave eleven
 top chains, but the synthesized top has 3,629 scan flops, and eleven chains of
 330 would sit 11.8% below the tiles' 369. Ten chains of 363 are within 2%.
+
+Scan enable. In shift the four groups overlap (each test clock is high for
+2.5 ns and the next group rises 1.25 ns later), so no moment inside a shift
+cycle is safe for ``scan_en`` to change, and static timing holds it constant
+in each mode. ``scan_en`` may therefore change only inside a quiet interval
+in which all four test clocks are low and none pulses. At the macro pins the
+interval opens 3.75 ns after the last rising edge of any test clock and closes
+5 ns before the next rising edge of any test clock. After a load the last edge
+is that of ``test_clk[3]``, after a capture pulse it is the common edge of all
+four clocks, and before a load the next edge is that of ``test_clk[0]``.
+
+Both times are about twice what ``scan_en`` needs. "Before the edge" is its
+arrival at an SE pin plus setup and uncertainty, less the clock's insertion
+delay to that register, and "after the edge" is the latest clock arrival at a
+register plus hold and uncertainty, less the earliest arrival of ``scan_en``
+there. ``scripts/scan_enable_timing.py`` checks every scan flop and clock gate
+of the final netlists against the interval at SS and FF, and
+``tests/scan/run_capture.py`` simulates a staggered load, ``scan_en`` falling
+in the interval, an aligned capture pulse and a staggered unload.
 
 RTL freeze
 ----------
