@@ -122,7 +122,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL_STAMP)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds ;
 
-# Hold ECO on the routed database, finished and streamed out as the eco
+# Timing ECO on the routed database, finished and streamed out as the eco
 # variant. The flow's run target pipes its log through tee, so the rule
 # checks for the database itself.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/erft_dfe/eco

@@ -78,6 +78,53 @@ At the clock tree stage, top-4 read, from the flow's own estimates:
    * - hold WNS after repair
      - -85.4 ps (u_state_loop.state[2] SI), TNS -9.2 ns, area +0.9%
 
+Run top-5
+---------
+
+The floorplan gained a 22 um band under the SRAMs (12 um before) and 16 um
+SRAM channels (8.2 um), as proposed above: the band gives the nets that cross
+the SRAM block M2 and M4 as well as M6, and the channels give the SRAM pins
+room on M3 and M5 (flow/erft_dfe/die.tcl, floorplan.tcl). The core grew from
+211.7 to 221.7 um in height and the floorplan's utilization fell from 54.6% to
+52.9%. Global routing then passed with no overflow at all, through the
+incremental routes after repair as well:
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   Total         10728717       1265269           11.79%             0 /  0 /  0
+
+Timing after the repair at global route (flow's estimate, SS setup and FF
+hold): setup -37.7 ps at ``u_adapt.g_total[0].term[73]``, seven endpoints
+below zero, and hold -22.0 ps at the tiles' ``sample_in`` pins, which the
+flow may not buffer. A report of the global-routed database showed three
+groups of setup misses: the SRAM write data of the capture buffer behind
+the BIST's synchronized start (-106.9 ps, through a fanout of 23 and five hold
+buffers on the SRAM input), the adaptation's pair sums into its total stage
+(-69.9 ps), and the eye monitor's first stage (-26.0 ps).
+
+Three faults of the flow showed up in this run and went into the next one:
+
+- The top's flow read func.sdc, whose case analysis holds ``scan_en`` at 0,
+  and the flow's repair skips a constant net. One BUFx2 drove all 3,638 SE
+  pins (``net19``), about 4 pF. constraints/erft_dfe/flow.sdc now frees
+  ``scan_en`` for the flow.
+- test_clk[0] is also the TDR's clock, and the tree balancing delayed its
+  tree at the port by about 400 ps, ahead of group 0's mux and the AXI mux.
+  In capture the top's registers then took their clock about 700 ps after
+  tiles 2 to 7, and hold between groups missed by about 500 ps on the
+  previous run's database. flow/erft_dfe/cts_post.tcl puts the muxes' test
+  inputs back on the port's net.
+- The tiles' sample inputs missed hold by 22 to 29 ps at the top, because the
+  capture clock comes through 0.8 ns of the top's tree, whose 5% early
+  derate the tile never sees. The tile's flow now takes its sample inputs
+  with a minimum delay of -45 ps (constraints/erft_tile/flow.sdc).
+
+Detailed routing of top-5 ran for 70 minutes and was stopped at its third
+iteration with 5,523 violations (22,551, 6,532, 5,523 after iterations 0 to
+2, most of them end-of-line keep-outs on M2 and spacing on M3), because the
+next run needed the machine's memory (the router held 22 to 25 GB).
+
 Next
 ----
 

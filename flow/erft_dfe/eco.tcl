@@ -1,9 +1,9 @@
-# Hold ECO on the routed top
+# Timing ECO on the routed top
 #
-# Reads the flow's routed database, extracts it, and repairs the hold misses
-# that remain at either corner with delay cells. Only new and resized cells
-# move, and only the nets whose pins changed or moved are routed again. The
-# result is the routed database of the eco variant, which the flow then
+# Reads the flow's routed database, extracts it, and repairs the setup misses
+# and then the hold misses that remain at either corner. Only new and resized
+# cells move, and only the nets whose pins changed or moved are routed again.
+# The result is the routed database of the eco variant, which the flow then
 # finishes and streams out as usual.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -40,10 +40,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Hold repair with delay cells, the other cells fixed in place
+# Setup, then hold with delay cells, the other cells fixed in place
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
 
