@@ -69,10 +69,12 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
+      "+test=idle_noise",
       "+test=gaps",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_all",
+      "+test=reset_handshake",
       "+test=axi",
       "+test=mbist",
       "+test=epochs"

@@ -396,9 +396,11 @@ Resets
 ------
 
 ``core_rst_n`` and ``axi_rst_n`` pass through ``erft_reset_sync`` in their own
-domain and come out as registered synchronous resets. ``tdr_rst_n`` asserts
-asynchronously on the TDR's START bit and its core-side synchronizer, because
-TCK may be stopped, and releases on TCK.
+domain. The AXI slave reads each synchronizer's output as a reset request, and
+one more register on the same clock gives the reset of the logic behind the
+port: the core logic, whose tiles register it once more, and the AXI slave's
+own registers. ``tdr_rst_n`` asserts asynchronously on the TDR's START bit and
+its core-side synchronizer, because TCK may be stopped, and releases on TCK.
 
 .. list-table::
    :header-rows: 1
@@ -418,19 +420,42 @@ TCK may be stopped, and releases on TCK.
 
 While ``core_rst_n`` is low, ``ffe_valid`` is ignored. Counting the first
 core_clk edge that samples ``core_rst_n`` high as edge 0, ``ffe_valid`` is
-still ignored at edges 0 to 3 and honoured from edge 4. ``fec_valid`` stays low
+still ignored at edges 0 to 4 and honoured from edge 5. ``fec_valid`` stays low
 until the first accepted word's decisions arrive. Decisions may still leave,
-correct, for up to four cycles after the first edge that samples
+correct, for up to five cycles after the first edge that samples
 ``core_rst_n`` low, and later words in flight are lost. The stream restarts
-from state 0. The AXI READY outputs fall within 6 axi_clk cycles of the first
-axi_clk edge that samples either reset low.
+from state 0.
 
-A reset of one domain alone:
+The AXI slave stops raising READY as soon as it sees either reset request, and
+the READY outputs fall within 2 axi_clk cycles of the first axi_clk edge that
+samples either reset low. Counted in axi_clk edges, the slave drops READY one
+edge before the first edge at which the logic behind it is in reset, for either
+reset. A READY that is already high then completes its handshake while that
+logic still runs, and no handshake completes at an edge at which either domain
+is in reset. For example, if axi_clk edge 0 is the first to sample
+``axi_rst_n`` low, a READY raised at edge 1 completes its handshake at edge 2,
+no READY rises from edge 2 until the reset ends, and the slave's registers
+take their reset values at edge 3.
+
+The slave is therefore reset at the fourth axi_clk edge that samples
+``axi_rst_n`` low, which for a reset of the minimum length is the last one.
+BVALID, RVALID and their payload may drop at that edge without the master's
+READY, as in any AXI reset. The minimum lengths clear every pipeline and
+handshake. A core reset of 16 cycles holds the core logic in reset for 16
+core_clk edges. Its first edge clears every valid bit, the tiles rebuild the
+coefficient set from the reset values long before edge 5 after the release,
+and the slave's request and the core logic's reset overlap, so that READY stays
+low throughout.
+
+A reset can clear what an access completed just before it. A reset of one
+domain alone:
 
 - Core reset while AXI runs. The AXI slave holds its READY outputs low while
   the core domain is in reset, as seen on axi_clk. An access already accepted
   that needs the core domain (``COEF_H``, ``COEF_L``, either window) completes
-  with SLVERR and read data 0. Registers on axi_clk keep their values.
+  normally if the core domain answers it before its reset acts, and the reset
+  then clears what such a write changed. Otherwise the access completes with
+  SLVERR and read data 0. Registers on axi_clk keep their values.
 - AXI reset while traffic runs. Decisions go on. The AXI registers return to
   their reset values, so adaptation freezes and the monitor stops, and the
   coefficients keep their current values. A capture in progress completes,
@@ -441,5 +466,6 @@ A reset of one domain alone:
   the functional logic within three core_clk cycles.
 
 The AXI port accepts nothing while either domain is in reset. A request that
-the master presents in the first axi_clk cycle after both resets end is held
-by the master until READY, as usual, and is then served normally.
+the master holds through a reset, or presents in the first axi_clk cycle after
+both resets end, is held by the master until READY, as usual, and is then
+served normally.

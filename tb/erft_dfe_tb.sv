@@ -38,14 +38,14 @@ module erft_dfe_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int TDR_RESET_TCK_CYCLES = 4;
-  localparam int HONOUR_EDGE = 4;
+  localparam int HONOUR_EDGE = 5;
   localparam int COEF_WRITE_CYCLES = 16;
   localparam int CLEAR_CYCLES = 256;
 
-  // Cycles between a reset pin falling and its synchronized reset acting:
-  // decisions for up to 4 core_clk cycles, READY for up to 6 axi_clk cycles
-  localparam int RESET_SETTLE = 4;
-  localparam int READY_SETTLE = 6;
+  // Cycles from a reset pin falling to its synchronized reset acting, in
+  // core_clk cycles for the decisions and axi_clk cycles for READY
+  localparam int RESET_SETTLE = 5;
+  localparam int READY_SETTLE = 2;
 
   // Control writes act within 8 core_clk cycles of BVALID, and the bench
   // waits that long after the handshake with no words flowing
@@ -261,6 +261,8 @@ module erft_dfe_tb;
   coef_t cur_set = COEF_RESET;
   coef_t pend_set = COEF_RESET;
   bit pend_active = 1'b0;
+  bit pend_high = 1'b0;
+  logic [31:0] pend_data = '0;
   int pend_id = 0;
   int pend_pre_reset_id = 0;
   bit pend_through_reset = 1'b0;
@@ -541,6 +543,7 @@ module erft_dfe_tb;
         pend_id = write_serial;
         write_status[pend_id] = WRITE_PENDING;
         pend_through_reset = 1'b1;
+        pend_set = pend_high ? with_coef_h(COEF_RESET, pend_data) : with_coef_l(COEF_RESET, pend_data);
       end else begin
         pend_active = 1'b0;
       end
@@ -640,7 +643,7 @@ module erft_dfe_tb;
       default: ;
     endcase
 
-    // Edges 0 to 4 after a core reset: four words to ignore, then one to keep
+    // Edges 0 to 5 after a core reset: five words to ignore, then one to keep
     if (force_first_word && traffic_mode == TRAFFIC_RANDOM && core_rst_n
         && cycle >= core_release_cycle && cycle <= honour_from) begin
       valid = 1'b1;
@@ -737,6 +740,8 @@ module erft_dfe_tb;
     if ({address[15:2], 2'b00} == ADDR_COEF_H) next = with_coef_h(pend_active ? pend_set : cur_set, data);
     else if ({address[15:2], 2'b00} == ADDR_COEF_L) next = with_coef_l(pend_active ? pend_set : cur_set, data);
     else return 0;
+    pend_high = {address[15:2], 2'b00} == ADDR_COEF_H;
+    pend_data = data;
     if (pend_active) begin
       if (write_status[pend_id] == WRITE_APPLIED) cur_set = pend_set;
       else report_error("bench: a coefficient write started while another is unresolved");
@@ -751,12 +756,15 @@ module erft_dfe_tb;
     return pend_id;
   endfunction
 
-  // The response of the write that started the pending set; a core reset in
-  // between has renumbered it
+  // The response of the write that started the pending set. A core reset in
+  // between has renumbered it and based it on the reset values. A write
+  // accepted before core_rst_n rises again is cleared by the reset, because
+  // the core logic acts on the reset only after that handshake and the slave
+  // accepts nothing more until the core logic has left reset.
   function automatic void coef_write_answered(axi_result_t result);
     if (result.write_id == 0) return;
-    if (trace) $display("TRACE cycle %0d: coefficient write %0d answered %b at edge %0d", cycle, result.write_id,
-                        result.response, result.response_edge);
+    if (trace) $display("TRACE cycle %0d: coefficient write %0d accepted at %0d, answered %b at edge %0d", cycle,
+                        result.write_id, result.accept_cycle, result.response, result.response_edge);
     if (!pend_active || write_status[pend_id] != WRITE_PENDING) return;
     if (result.write_id != pend_id && !(pend_through_reset && result.write_id == pend_pre_reset_id)) return;
     if (result.response != OKAY) begin
@@ -766,17 +774,15 @@ module erft_dfe_tb;
     end else if (!pend_through_reset) begin
       write_status[pend_id] = WRITE_APPLIED;
       write_deadline[pend_id] = result.response_edge + COEF_WRITE_CYCLES;
-    end else begin
+    end else if (result.core_serial_accept == result.core_serial_start || result.accepted_in_reset) begin
       write_status[pend_pre_reset_id] = WRITE_APPLIED;
       write_deadline[pend_pre_reset_id] = result.response_edge + COEF_WRITE_CYCLES;
-      if (result.core_serial_accept == result.core_serial_start) begin
-        // Accepted before the core reset, so whatever it did was reset
-        reject_write(pend_id);
-        pend_active = 1'b0;
-      end else if (!result.accepted_in_reset) begin
-        write_status[pend_id] = WRITE_APPLIED;
-        write_deadline[pend_id] = result.response_edge + COEF_WRITE_CYCLES;
-      end
+      reject_write(pend_id);
+      pend_active = 1'b0;
+    end else begin
+      reject_write(pend_pre_reset_id);
+      write_status[pend_id] = WRITE_APPLIED;
+      write_deadline[pend_id] = result.response_edge + COEF_WRITE_CYCLES;
     end
   endfunction
 
@@ -1194,7 +1200,7 @@ module erft_dfe_tb;
   bit last_rready = 1'b0;
   logic [1:0] last_rresp = '0;
   logic [31:0] last_rdata = '0;
-  int unsigned last_axi_serial = 0;
+  bit last_axi_rst_n = 1'b1;
 
   int reset_axi_edges = 0;
 
@@ -1202,9 +1208,13 @@ module erft_dfe_tb;
     reset_axi_edges = (core_rst_n && axi_rst_n) ? 0 : reset_axi_edges + 1;
   end
 
+  // A change is checked one sample after the axi_clk edge that made it. The
+  // slave acts on axi_rst_n at the fourth edge that samples it low, which is
+  // the last low edge of a minimum-length reset, so a change is excused only
+  // if the pin was low at the previous sample, as that edge saw it.
   always @(negedge core_clk) begin
     if (!axi_clk && axi_checking) begin
-      if (axi_rst_n && axi_reset_serial == last_axi_serial) begin
+      if (last_axi_rst_n) begin
         if (last_bvalid && !last_bready && (!s_axi_bvalid || s_axi_bresp != last_bresp)) begin
           report_error("BVALID or BRESP changed before BREADY");
         end
@@ -1227,7 +1237,7 @@ module erft_dfe_tb;
       last_rready = s_axi_rready;
       last_rresp = s_axi_rresp;
       last_rdata = s_axi_rdata;
-      last_axi_serial = axi_reset_serial;
+      last_axi_rst_n = axi_rst_n;
     end
   end
 
@@ -1613,6 +1623,38 @@ module erft_dfe_tb;
     if (first_output_cycle - first_drive_cycle != LATENCY) report_error("first word after idle late");
   endtask
 
+  // Idle with noise: as idle, but with random samples on every cycle that
+  // ffe_valid is low, the idle stretch and the gap taken from the vectors
+  task automatic run_idle_noise();
+    int unsigned length[5];
+    int unsigned first = 0;
+    int unsigned words = 0;
+    load_vectors("idle_noise");
+    for (int i = 0; i < 5; i++) length[i] = config_vectors[2 + i];
+    words = length[0] + length[2] + length[4];
+    start_up(1'b0);
+    write_coefficients('{coef_h: config_vectors[0][15:0], coef_l: config_vectors[1]});
+    wait_cycles(COEF_WRITE_CYCLES + 4);
+    settle_coefficients();
+
+    decision_index = 0;
+    run_vectors(first, length[0]);
+    drain();
+    first += length[0];
+
+    print_time_figure("idle_noise_start_ns");
+    run_vectors(first, length[1]);
+    print_time_figure("idle_noise_end_ns");
+    first += length[1];
+
+    mark_first_drive = 1'b1;
+    mark_first_output = 1'b1;
+    run_vectors(first, length[2] + length[3] + length[4]);
+    drain();
+    if (words_seen != words) report_error($sformatf("%0d of %0d words delivered", words_seen, words));
+    if (first_output_cycle - first_drive_cycle != LATENCY) report_error("first word after idle late");
+  endtask
+
   // Gaps, in parts that start from a core reset with ffe_valid low
   task automatic run_gaps();
     int unsigned length[7];
@@ -1971,6 +2013,371 @@ module erft_dfe_tb;
       check_coefficients();
       check_axi_registers();
     end
+  endtask
+
+  // Handshakes against the synchronized resets
+  //
+  // The master presents one transfer and holds VALID while the reset pins
+  // fall a swept number of core_clk cycles around it. No AW, W or AR
+  // handshake may complete at an edge at which either domain is in reset.
+  //
+  // The reset windows are taken from the pins and outputs, so that netlist
+  // runs can use them. Under full traffic the core domain is in reset from the
+  // edge at which fec_valid falls to the last edge that ignores ffe_valid after
+  // the release. The AXI domain is in reset from the edge at which an output
+  // held away from its reset value returns to it (RDATA for a write, BRESP for
+  // a read), and leaves it as many edges after axi_rst_n rises as it entered
+  // after axi_rst_n fell. A read that is answered first uses up its BRESP, but
+  // the answer shows that the AXI domain was not yet in reset. RTL runs built
+  // with +define+ERFT_RESET_PROBE also read the synchronized resets inside the
+  // DUT. Netlist runs must leave it undefined, because those names are gone.
+  localparam int SWEEP_FIRST = -8;
+  localparam int SWEEP_LAST = 7;
+  localparam int HANDSHAKE_LIMIT = 300;
+  localparam int HANDSHAKE_WRITE = 0;
+  localparam int HANDSHAKE_READ = 1;
+  localparam logic [31:0] CAPTURE_ARM = 32'h1;
+
+  typedef struct {
+    bit requested;
+    bit seen;
+    bit hidden;
+    int unsigned first;
+    int unsigned last;
+  } window_t;
+
+  typedef struct {
+    int unsigned at;
+    string name;
+  } handshake_t;
+
+  bit reset_watch = 1'b0;
+  bit watch_rdata = 1'b0;
+  window_t core_window;
+  window_t axi_window;
+  window_t probe_core;
+  window_t probe_axi;
+  handshake_t handshakes[$];
+  handshake_t probe_flags[$];
+  int unsigned axi_fall_edge = 0;
+  int unsigned axi_rise_edge = 0;
+  int unsigned response_edge = 0;
+  bit marker_used = 1'b0;
+  bit last_core_pin = 1'b1;
+  bit last_axi_pin = 1'b1;
+  bit last_fec_valid = 1'b0;
+  int handshakes_before = 0;
+  int handshakes_after = 0;
+  int handshakes_inside = 0;
+
+  function automatic bit in_window(window_t window, int unsigned at);
+    return window.seen && at >= window.first && at <= window.last;
+  endfunction
+
+  function automatic void probe_mark(ref window_t window, input int unsigned at);
+    if (!window.seen) window.first = at;
+    window.requested = 1'b1;
+    window.seen = 1'b1;
+    window.last = at;
+  endfunction
+
+  function automatic bit marker_reset();
+    return watch_rdata ? s_axi_rdata == '0 : s_axi_bresp == OKAY;
+  endfunction
+
+  // Outputs as edge `cycle` left them, handshakes and probes as edge `cycle` + 1 samples them
+  always @(negedge core_clk) begin
+    if (reset_watch) begin
+      if (response_edge == 0 && (s_axi_bvalid || s_axi_rvalid)) begin
+        response_edge = cycle;
+        marker_used = marker_reset();
+      end
+
+      // Core domain
+      if (last_core_pin && !core_rst_n) begin
+        core_window.requested = 1'b1;
+        if (!fec_valid) report_error("fec_valid is low as core_rst_n falls, so the core reset can't be seen");
+      end
+      if (core_window.requested && !core_window.seen && last_fec_valid && !fec_valid) begin
+        core_window.seen = 1'b1;
+        core_window.first = cycle;
+      end
+      if (!last_core_pin && core_rst_n) core_window.last = cycle + HONOUR_EDGE;
+
+      // AXI domain, edges counted in core_clk cycles
+      if (last_axi_pin && !axi_rst_n) begin
+        axi_window.requested = 1'b1;
+        axi_fall_edge = axi_clk ? cycle + 2 : cycle + 1;
+        if (marker_reset() && !marker_used) begin
+          report_error("RDATA or BRESP is at its reset value as axi_rst_n falls, so the AXI reset can't be seen");
+        end
+      end
+      if (axi_window.requested && !axi_window.seen && !axi_window.hidden && marker_reset()) begin
+        if (marker_used) begin
+          axi_window.hidden = 1'b1;
+          axi_window.first = response_edge + 1;
+        end else begin
+          axi_window.seen = 1'b1;
+          axi_window.first = cycle;
+        end
+      end
+      if (!last_axi_pin && axi_rst_n) axi_rise_edge = axi_clk ? cycle + 2 : cycle + 1;
+
+      if (!axi_clk) begin
+        if (s_axi_awvalid && s_axi_awready) handshakes.push_back('{at: cycle + 1, name: "AW"});
+        if (s_axi_wvalid && s_axi_wready) handshakes.push_back('{at: cycle + 1, name: "W"});
+        if (s_axi_arvalid && s_axi_arready) handshakes.push_back('{at: cycle + 1, name: "AR"});
+      end
+
+`ifdef ERFT_RESET_PROBE
+      if (dut.core_reset || dut.g_tile[0].u_tile.reset) probe_mark(probe_core, cycle + 1);
+      if (!axi_clk && dut.axi_reset) probe_mark(probe_axi, cycle + 1);
+      if (!axi_clk && (dut.core_reset || dut.g_tile[0].u_tile.reset || dut.axi_reset)) begin
+        if (s_axi_awvalid && s_axi_awready) probe_flags.push_back('{at: cycle + 1, name: "AW"});
+        if (s_axi_wvalid && s_axi_wready) probe_flags.push_back('{at: cycle + 1, name: "W"});
+        if (s_axi_arvalid && s_axi_arready) probe_flags.push_back('{at: cycle + 1, name: "AR"});
+      end
+      if (trace) begin
+        $display("TRACE edge %0d: core_rst_n %b axi_rst_n %b fec_valid %b AW %b%b W %b%b AR %b%b B %b%b R %b%b, core_reset %b tile reset %b axi_reset %b before edge %0d",
+                 cycle, core_rst_n, axi_rst_n, fec_valid, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready,
+                 s_axi_arvalid, s_axi_arready, s_axi_bvalid, s_axi_bready, s_axi_rvalid, s_axi_rready,
+                 dut.core_reset, dut.g_tile[0].u_tile.reset, dut.axi_reset, cycle + 1);
+      end
+`else
+      if (trace) begin
+        $display("TRACE edge %0d: core_rst_n %b axi_rst_n %b fec_valid %b AW %b%b W %b%b AR %b%b B %b%b R %b%b",
+                 cycle, core_rst_n, axi_rst_n, fec_valid, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready,
+                 s_axi_arvalid, s_axi_arready, s_axi_bvalid, s_axi_bready, s_axi_rvalid, s_axi_rready);
+      end
+`endif
+    end
+    last_core_pin = core_rst_n;
+    last_axi_pin = axi_rst_n;
+    last_fec_valid = fec_valid;
+  end
+
+  function automatic string window_text(window_t window);
+    if (window.hidden) return $sformatf("from after edge %0d", window.first - 1);
+    if (!window.requested) return "none";
+    if (!window.seen) return "not seen";
+    return $sformatf("edges %0d to %0d", window.first, window.last);
+  endfunction
+
+  function automatic void compare_windows(string domain, window_t pins, window_t probe);
+    bit differ;
+    if (pins.hidden) differ = !probe.seen || probe.first < pins.first;
+    else differ = pins.requested != probe.seen || (pins.seen && (pins.first != probe.first || pins.last != probe.last));
+    if (differ) begin
+      report_error($sformatf("%s reset from the pins %s, inside the DUT %s", domain, window_text(pins),
+                             window_text(probe)));
+    end
+  endfunction
+
+  // The pins fall after core_clk edge `valid_edge` + `offset`, where
+  // `valid_edge` is the axi_clk edge after which VALID rises
+  task automatic handshake_case(int which, int transfer, int offset);
+    logic [31:0] status;
+    logic [31:0] data = '0;
+    logic [1:0] response = OKAY;
+    bit answered = 1'b0;
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit read_done = 1'b0;
+    int unsigned valid_edge;
+    int unsigned accepted = 0;
+    int unsigned last_in_reset;
+    int run_length = 0;
+    coef_t previous_set;
+    string what;
+    string names = "";
+    string outcome;
+
+    // Random start state
+    random_traffic(100);
+    force_first_word = 1'b1;
+    repeat ($urandom_range(1, 3)) random_axi_operation();
+    while (cycle - last_coef_write < 48) @(negedge core_clk);
+    settle_coefficients();
+    previous_set = cur_set;
+
+    // RDATA and BRESP away from their reset values
+    write_expect(ADDR_ID, 32'h0, SLVERR);
+    read_expect(ADDR_ID, ID_VALUE, OKAY);
+    while (run_length < 4) begin
+      @(negedge core_clk);
+      run_length = fec_valid ? run_length + 1 : 0;
+    end
+
+    core_window = '{default: 0};
+    axi_window = '{default: 0};
+    probe_core = '{default: 0};
+    probe_axi = '{default: 0};
+    handshakes.delete();
+    probe_flags.delete();
+    response_edge = 0;
+    marker_used = 1'b0;
+    watch_rdata = transfer == HANDSHAKE_WRITE;
+    reset_watch = 1'b1;
+    valid_edge = axi_clk ? cycle + 10 : cycle + 11;
+    what = transfer == HANDSHAKE_WRITE ? "write of ARM to CAPTURE" : "read of COEF_H";
+
+    fork
+      begin
+        while (cycle < valid_edge + offset - 1) @(negedge core_clk);
+        request_resets(which);
+      end
+      begin
+        while (cycle < valid_edge) @(negedge core_clk);
+        if (transfer == HANDSHAKE_WRITE) begin
+          s_axi_awaddr = ADDR_CAPTURE;
+          s_axi_wdata = CAPTURE_ARM;
+          s_axi_wstrb = 4'hF;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+          s_axi_bready = 1'b1;
+        end else begin
+          s_axi_araddr = ADDR_COEF_H;
+          s_axi_arvalid = 1'b1;
+          s_axi_rready = 1'b1;
+        end
+        while (!answered && cycle - valid_edge < HANDSHAKE_LIMIT) begin
+          sample_slot();
+          if (s_axi_awvalid && s_axi_awready) address_done = 1'b1;
+          if (s_axi_wvalid && s_axi_wready) data_done = 1'b1;
+          if (s_axi_arvalid && s_axi_arready) read_done = 1'b1;
+          if (s_axi_bvalid && s_axi_bready) begin
+            answered = 1'b1;
+            response = s_axi_bresp;
+          end
+          if (s_axi_rvalid && s_axi_rready) begin
+            answered = 1'b1;
+            response = s_axi_rresp;
+            data = s_axi_rdata;
+          end
+          drive_slot();
+          if (address_done) s_axi_awvalid = 1'b0;
+          if (data_done) s_axi_wvalid = 1'b0;
+          if (read_done) s_axi_arvalid = 1'b0;
+        end
+        axi_drop();
+      end
+    join
+    wait_resets_done();
+    wait_cycles(8);
+    reset_watch = 1'b0;
+    if (transfer == HANDSHAKE_WRITE) begin
+      wait_cycles(CONTROL_SETTLE);
+      read_register(ADDR_CAPTURE, status);
+    end
+
+    // Windows
+    if (core_window.requested && !core_window.seen) report_error("fec_valid never fell after core_rst_n fell");
+    if (axi_window.seen) axi_window.last = axi_rise_edge + axi_window.first - axi_fall_edge - 2;
+    if (axi_window.requested && !axi_window.seen && !axi_window.hidden) begin
+      report_error("neither RDATA nor BRESP returned to reset after axi_rst_n fell");
+    end
+`ifdef ERFT_RESET_PROBE
+    compare_windows("core", core_window, probe_core);
+    compare_windows("AXI", axi_window, probe_axi);
+`endif
+    last_in_reset = core_window.seen ? core_window.last : 0;
+    if (axi_window.seen && axi_window.last > last_in_reset) last_in_reset = axi_window.last;
+    if (axi_window.hidden) last_in_reset = 32'hFFFF_FFFF;
+
+    // Handshakes
+    foreach (handshakes[i]) begin
+      accepted = handshakes[i].at;
+      if (in_window(core_window, accepted) || in_window(axi_window, accepted)) begin
+        names = {names, names == "" ? "" : " ", handshakes[i].name};
+      end
+    end
+`ifdef ERFT_RESET_PROBE
+    foreach (probe_flags[i]) begin
+      if (!in_window(core_window, probe_flags[i].at) && !in_window(axi_window, probe_flags[i].at)) begin
+        report_error($sformatf("%s handshake at edge %0d in a reset that the pins did not show", probe_flags[i].name,
+                               probe_flags[i].at));
+      end
+    end
+`endif
+    if (transfer == HANDSHAKE_WRITE) begin
+      outcome = $sformatf("%s, CAPTURE then read %h", answered ? $sformatf("answered %b", response) : "never answered",
+                          status);
+    end else begin
+      outcome = answered ? $sformatf("answered %b with %h", response, data) : "never answered";
+    end
+    if (trace) begin
+      $display("TRACE handshake case %0d %0d %0d: accepted at edge %0d, VALID after edge %0d, core reset %s, AXI reset %s, %s",
+               which, transfer, offset, accepted, valid_edge, window_text(core_window), window_text(axi_window), outcome);
+    end
+
+    if (!address_done && !data_done && !read_done) begin
+      report_error($sformatf("%s held for %0d cycles and never accepted (resets %0d, offset %0d)", what,
+                             HANDSHAKE_LIMIT, which, offset));
+    end else if (names != "") begin
+      handshakes_inside++;
+      report_error($sformatf("%s handshake at edge %0d in reset (core %s, AXI %s, VALID after edge %0d, pins fell after edge %0d): %s %s",
+                             names, accepted, window_text(core_window), window_text(axi_window), valid_edge,
+                             valid_edge + offset, what, outcome));
+    end else if (accepted > last_in_reset) begin
+      handshakes_after++;
+      if (!answered || response != OKAY
+          || (transfer == HANDSHAKE_WRITE && !status[0])
+          || (transfer == HANDSHAKE_READ && data != coef_field(cur_set, ADDR_COEF_H)
+              && !(pend_active && data == coef_field(pend_set, ADDR_COEF_H)))) begin
+        report_error($sformatf("%s accepted after the reset at edge %0d was not served normally: %s", what, accepted,
+                               outcome));
+      end
+    end else begin
+      handshakes_before++;
+      if (!answered && !(axi_window.seen && axi_window.first > accepted)) begin
+        report_error($sformatf("%s accepted at edge %0d before the reset was never answered", what, accepted));
+      end
+      if (answered && transfer == HANDSHAKE_WRITE && response != OKAY) begin
+        report_error($sformatf("%s accepted before the reset answered %b", what, response));
+      end
+      if (answered && transfer == HANDSHAKE_READ) begin
+        if (response == SLVERR ? (data != '0 || !(core_window.requested || axi_window.requested))
+            : (response != OKAY || (data != coef_field(previous_set, ADDR_COEF_H)
+                                    && data != coef_field(COEF_RESET, ADDR_COEF_H)))) begin
+          report_error($sformatf("%s accepted before the reset %s", what, outcome));
+        end
+      end
+    end
+
+    wait_cycles(40);
+    traffic_mode = TRAFFIC_OFF;
+    force_first_word = 1'b0;
+    drain();
+    wait_cycles(COEF_WRITE_CYCLES);
+    check_coefficients();
+    check_axi_registers();
+  endtask
+
+  task automatic run_reset_handshake();
+    string selection = "all";
+    int kinds[$];
+    if ($value$plusargs("resets=%s", selection)) ;
+    if (selection == "all" || selection == "core") kinds.push_back(RESET_CORE);
+    if (selection == "all" || selection == "axi") kinds.push_back(RESET_AXI);
+    if (selection == "all" || selection == "both") kinds.push_back(RESET_CORE | RESET_AXI);
+    if (kinds.size() == 0) begin
+      report_error($sformatf("unknown +resets=%s", selection));
+      return;
+    end
+`ifdef ERFT_RESET_PROBE
+    $display("NOTE reset windows from the pins, compared with the synchronized resets inside the DUT");
+`else
+    $display("NOTE reset windows from the pins only, the DUT's synchronized resets are not probed");
+`endif
+    start_up(1'b0);
+    foreach (kinds[k]) begin
+      for (int transfer = HANDSHAKE_WRITE; transfer <= HANDSHAKE_READ; transfer++) begin
+        for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) handshake_case(kinds[k], transfer, offset);
+      end
+    end
+    $display("NOTE %0d handshake cases: accepted before the reset %0d, held until after it %0d, inside it %0d",
+             handshakes_before + handshakes_after + handshakes_inside, handshakes_before, handshakes_after,
+             handshakes_inside);
   endtask
 
   // AXI: register map, responses and conflicts
@@ -2510,10 +2917,12 @@ module erft_dfe_tb;
     case (test_name)
       "workload": run_workload();
       "idle": run_idle();
+      "idle_noise": run_idle_noise();
       "gaps": run_gaps();
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();
       "reset_all": run_reset_all();
+      "reset_handshake": run_reset_handshake();
       "axi": run_axi();
       "mbist": run_mbist();
       "epochs": run_epochs();
@@ -2524,8 +2933,11 @@ module erft_dfe_tb;
     $display("NOTE test=%s checked %0d words and %0d AXI accesses in %0d core_clk cycles",
              test_name, words_seen, axi_tickets, cycle);
     if (core_reset_serial > 0) begin
-      $display("NOTE %0d words in flight left the macro after a core reset pin fell, the last %0d cycles after it; READY was seen high up to %0d axi_clk edges after a reset was sampled",
-               late_words, late_span, late_ready);
+      $display("NOTE %0d words in flight left the macro after a core reset pin fell, the last %0d cycles after it",
+               late_words, late_span);
+    end
+    if (core_reset_serial > 0 || axi_reset_serial > 0) begin
+      $display("NOTE READY was seen high up to %0d axi_clk edges after a reset was sampled", late_ready);
     end
     finish_run();
   end

@@ -1,12 +1,12 @@
 #!/bin/bash
 # The bench's epochs run must fail on a wrong expected step and on an LMS
-# that loses or keeps sums it should not
+# that loses or keeps sums it should not. The work folder may be given as $1.
 set -u
 cd "$(dirname "$0")/../.."
-work=build/bench/bad_input
+work=$(realpath -m "${1:-build/bench/bad_input}")
 cells=tests/bench/cells.sv
-rm -rf $work
-mkdir -p $work
+rm -rf "$work"
+mkdir -p "$work"
 status=0
 
 sources() {
@@ -31,7 +31,7 @@ build() {
 # Runs the epochs test from folder $2, whose tb/vectors it reads
 expect_failure() {
     local name=$1 folder=$2 what=$3 message=$4
-    out=$(cd $folder && $OLDPWD/$work/$name/bench +test=epochs +period_ns=0.94118 2>&1)
+    out=$(cd $folder && $work/$name/bench +test=epochs +period_ns=0.94118 2>&1)
     if echo "$out" | grep -q "BENCH FAIL" && echo "$out" | grep -q "$message"; then
         echo "caught: $what"
     else
