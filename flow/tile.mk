@@ -44,9 +44,13 @@ TILE_FINAL_STAMP := $(call tile_stamp,final,flow/erft_tile/config.mk)
 
 # The abstract comes from the final layout, or from placement
 # (TILE_ABSTRACT_FROM=3_place) for a top floorplan ahead of routing.
+# The final layout is the eco variant's, after the slew and hold ECO.
 TILE_ABSTRACT_FROM ?= 6_final
-TILE_ABSTRACT_STAMP := $(shell echo "$(TILE_ABSTRACT_FROM)" | flow/stamp.sh $(TILE_STAMPS)/abstract /dev/stdin \
-  flow/erft_tile/abstract.tcl constraints/erft_tile/abstract.sdc)
+TILE_ABSTRACT_VARIANT ?= $(if $(filter 6_final,$(TILE_ABSTRACT_FROM)),eco,base)
+TILE_ABSTRACT_STAMP := $(shell echo "$(TILE_ABSTRACT_FROM) $(TILE_ABSTRACT_VARIANT)" | flow/stamp.sh $(TILE_STAMPS)/abstract \
+  /dev/stdin flow/erft_tile/abstract.tcl constraints/erft_tile/abstract.sdc)
+TILE_ECO_RESULTS = $(TILE_BUILD)/results/asap7/erft_tile/eco
+TILE_ECO_STAMP := $(call tile_stamp,eco,flow/erft_tile/config.mk flow/common/eco.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-clean
 
@@ -93,11 +97,33 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(TILE_FINAL_STAMP)
 	$(TILE_ORFS) do-finish
 	$(TILE_ORFS) do-gds
 
+# Slew and hold ECO on the routed tile, finished and streamed out as the eco
+# variant. Run tile-6 left a scan-enable branch of 85 SE pins at 386 ps of
+# slew against 320, which the flow's repair had estimated below the limit.
+# The flow's run target pipes its log through tee, so the rule checks for the
+# database itself.
+.PHONY: tile-eco
+tile-eco: $(TILE_ECO_RESULTS)/6_final.gds
+
+$(TILE_ECO_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_route.odb $(TILE_ECO_STAMP)
+	rm -f $@
+	ECO_RESULTS=$(TILE_ECO_RESULTS) ECO_HOLD_MARGIN=5 ECO_DESIGN=1 ECO_SETUP=0 ECO_REROUTE_ALL=1 \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+$(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/5_route.odb $(TILE_FINAL_STAMP)
+	$(TILE_ORFS) FLOW_VARIANT=eco do-finish
+	$(TILE_ORFS) FLOW_VARIANT=eco do-gds
+
+$(TILE_ECO_RESULTS)/6_final.odb: $(TILE_ECO_RESULTS)/6_final.gds ;
+
 # Abstract, one session a corner
-$(TILE_ABSTRACT)/erft_tile_%.lib: $(TILE_RESULTS)/$(TILE_ABSTRACT_FROM).odb $(TILE_ABSTRACT_STAMP)
+$(TILE_ABSTRACT)/erft_tile_%.lib: $(TILE_BUILD)/results/asap7/erft_tile/$(TILE_ABSTRACT_VARIANT)/$(TILE_ABSTRACT_FROM).odb \
+  $(TILE_ABSTRACT_STAMP)
 	mkdir -p $(TILE_ABSTRACT)
 	ABSTRACT_CORNER=$* ABSTRACT_DIR=$(TILE_ABSTRACT) ABSTRACT_FROM=$(TILE_ABSTRACT_FROM) \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/erft_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$*
+	  $(TILE_ORFS) FLOW_VARIANT=$(TILE_ABSTRACT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/erft_tile/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$*
 
 $(TILE_ABSTRACT)/erft_tile.lef: $(TILE_ABSTRACT)/erft_tile_slow.lib ;
 $(TILE_ABSTRACT)/erft_tile_%.latency: $(TILE_ABSTRACT)/erft_tile_%.lib ;

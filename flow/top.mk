@@ -17,7 +17,7 @@ TILE_LEF ?= $(TILE_ABSTRACT)/erft_tile.lef
 TILE_LIB_SLOW ?= $(TILE_ABSTRACT)/erft_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE_ABSTRACT)/erft_tile_fast.lib
 TILE_LIB_TYPICAL ?= $(TILE_ABSTRACT)/erft_tile_typical.lib
-TILE_GDS ?= $(CURDIR)/build/erft_tile/results/asap7/erft_tile/base/6_final.gds
+TILE_GDS ?= $(CURDIR)/build/erft_tile/results/asap7/erft_tile/eco/6_final.gds
 TOP_VERILOG ?= $(filter-out %/erft_tile.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
 
 # The platform sets DONT_USE_CELLS after the design's settings, so it goes on
@@ -127,15 +127,15 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds ;
 # checks for the database itself.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/erft_dfe/eco
 TOP_ECO_HOLD_MARGIN ?= 5
-TOP_ECO_STAMP := $(shell echo "$(TOP_ECO_HOLD_MARGIN)" | flow/stamp.sh $(TOP_STAMPS)/eco /dev/stdin $(TOP_SCRIPTS)/eco.tcl)
+TOP_ECO_STAMP := $(shell echo "$(TOP_ECO_HOLD_MARGIN)" | flow/stamp.sh $(TOP_STAMPS)/eco /dev/stdin flow/common/eco.tcl)
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_STAMP)
 	rm -f $@
-	ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=1 ECO_SETUP=1 \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_FINAL_STAMP)

@@ -34,7 +34,7 @@ sdc = ["constraints/erft_dfe/mbist.sdc"]
 [[macro]]
 name = "erft_tile"
 lef = "$tile/abstract/erft_tile.lef"
-gds = "$tile/results/asap7/erft_tile/base/6_final.gds"
+gds = "$tile/results/asap7/erft_tile/eco/6_final.gds"
 lib = { slow = "$tile/abstract/erft_tile_slow.lib", typical = "$tile/abstract/erft_tile_typical.lib", fast = "$tile/abstract/erft_tile_fast.lib" }
 
 [[macro]]

@@ -2,11 +2,13 @@
 include = "signoff/erft_tile.limits.toml"
 design = "designs/erft_tile.json"
 
+# The final layout is the eco variant of the flow (make tile-eco)
 [vars]
-results = "build/erft_tile/results/asap7/erft_tile/base"
+base = "build/erft_tile/results/asap7/erft_tile/base"
+results = "build/erft_tile/results/asap7/erft_tile/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

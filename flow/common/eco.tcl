@@ -1,10 +1,10 @@
-# Timing ECO on the routed top
+# Timing and slew ECO on a routed level
 #
-# Reads the flow's routed database, extracts it, and repairs the setup misses
-# and then the hold misses that remain at either corner. Only new and resized
-# cells move, and only the nets whose pins changed or moved are routed again.
-# The result is the routed database of the eco variant, which the flow then
-# finishes and streams out as usual.
+# Reads the flow's routed database, extracts it, and repairs what remains:
+# slew and capacitance (ECO_DESIGN), setup (ECO_SETUP), then hold. Only new
+# and resized cells move, and only the nets whose pins changed or moved are
+# routed again. The result is the routed database of the eco variant, which
+# the flow then finishes and streams out as usual.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -41,10 +41,21 @@ foreach inst [$block getInsts] {
 }
 
 # Setup, then hold with delay cells, the other cells fixed in place
+# With ECO_REROUTE_ALL every signal net is routed again from new guides.
+# Run tile-6's incremental route re-routed every net over the old wires and
+# stopped at 629,000 violations.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+if {!$reroute_all} {
+  global_route -start_incremental
+}
+if {$::env(ECO_DESIGN)} {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+}
+if {$::env(ECO_SETUP)} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
 
@@ -63,7 +74,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires
+# Nets whose pins changed or moved lose their wires, or every net
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -80,15 +91,32 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {$reroute_all} {
+  foreach net [$block getNets] {
+    if {!([$net isSpecial] || [$net getSigType] in {POWER GROUND})} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr new_cells
+  }
+}
+puts "ECO: $new_cells cells added, [dict size $touched] nets to route again"
 
-global_route -end_incremental
+if {$reroute_all} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+} else {
+  global_route -end_incremental
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
