@@ -123,3 +123,76 @@ that covers it. The last column says where that test or run stands.
 
 R4 was raised by three reviewers and is listed once. No finding eased a
 requirement.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised five cases.
+Nothing was run for it, so each case got a test or check here first, run on
+the design as it stood, and the design was changed only where that failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 22 24 26
+
+   * - #
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - core_clk and axi_clk enter on separate pins, and so do the test clocks
+       in capture. Nothing limits the skew between the pins, and a core flop
+       read by an AXI flop at zero hold slack fails by the whole skew.
+     - The integration notes ("Clocks") give the chip 20 ps between the
+       rising edges at the pins. The func and capture SDCs add it to the
+       inter-clock uncertainty (48 ps setup, 28 ps hold).
+     - Timing of the previous top's clock tree database with and without the
+       allowance: the review's example (core reset register to the AXI state
+       register) had +8.4 ps of hold and -31.6 ps with 40 ps of skew, and
+       the allowance cost 148 hold buffers. Sign-off ``slack`` on the top.
+     - fixed in the constraints; the top's sign-off figures are in
+       runs/top-route.rst
+   * - S2
+     - Idle lanes park the gated clock branches for years while the running
+       ones toggle, and bias temperature instability then skews them apart
+       with no margin for it.
+     - An end-of-life estimate of 10% of a parked branch's clock cell delay,
+       which every path between parked and running branches must absorb
+       (specification, "Clock structure").
+     - ``scripts/clock_aging.py`` with ``tests/timing/bad_aging.sh``. The
+       review's example path is not one: the tile's incoming state register
+       is on the running branch.
+     - passes on the routed tile (10 of 10; running to parked hold +15.5 ps
+       aged against +20.7 ps fresh at FF, run tile-6, before its ECO); the
+       top in runs/top-route.rst
+   * - S3
+     - Samples that change while ``ffe_valid`` is low (noise on an unused
+       lane) reach the slicers through the ungated input register, so every
+       comparator switches in idle.
+     - The slicers read a second sample register, gated by the registered
+       valid. Latency 12 to 13 cycles.
+     - Bench run ``idle_noise`` and ``scripts/idle_power.py``, which now
+       holds both idle runs to 15%.
+     - fixed: 17.26% of full load before and 4.82% after (placed top with
+       the routed tile of runs tile-5 and tile-6, runs/interim-checks.rst)
+   * - S4
+     - READY is a register on axi_clk and sees the core reset one AXI edge
+       late, so a handshake can complete while the core logic is already in
+       reset.
+     - The AXI slave drops READY on each synchronized reset request, and the
+       logic behind it acts on the reset one edge of its clock later.
+     - Bench run ``reset_handshake`` (96 cases of each reset alone and both,
+       at their minimum lengths, over 16 alignments) and
+       ``tests/bench/bad_reset_ready.sh``.
+     - fixed: 12 of 96 cases failed before, all pass now
+   * - S5
+     - Between staggered shift and aligned capture ``scan_en`` has no timing
+       rule, and static timing and the shift simulation both hold it still.
+     - A quiet interval for every change of ``scan_en`` (specification,
+       "Test"), and the top's flow builds a ``scan_en`` tree.
+     - ``scripts/scan_enable_timing.py`` and ``tests/scan/run_capture.py``
+       (staggered load, aligned capture, staggered unload), each with
+       ``tests/scan/bad_scan_enable.sh``.
+     - passes on the routed tile (run tile-6); the top in
+       runs/top-route.rst

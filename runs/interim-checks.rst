@@ -70,3 +70,40 @@ not current. At placement, with per-cell currents, the SRAM terminals read
 
 Not run: any of these on final netlists of the top, and scripts/final_checks.sh
 as a whole.
+
+Idle with noise on the samples
+------------------------------
+
+The bench run ``idle_noise`` drives random samples every cycle while
+``ffe_valid`` is low, and ``scripts/idle_power.py`` now holds it to 15% as
+well as the run with the samples held. Both runs used the placed top of run
+top-4 (placement-estimated wires, no clock tree), once with the routed tile of
+run tile-5 and once with that of run tile-6, whose slicers read the gated
+second sample register. Typical corner, SRAMs apart, figures in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Idle
+     - Idle with noise
+     - Workload
+     - Idle share
+     - Noise share
+   * - tile-5 (slicers on the input register)
+     - 5.784
+     - 26.351
+     - 152.639
+     - 3.79%
+     - 17.26%, fails
+   * - tile-6 (slicers on the gated register)
+     - 5.792
+     - 7.726
+     - 160.443
+     - 3.61%
+     - 4.82%
+
+With tile-5 the tiles' combinational power went from 0.17 to 19.8 mW with
+noise; with tile-6 it goes from 0.19 to 1.72 mW, the ungated input register
+and what it drives. The workload rises by 5% with the extra stage. The run
+with tile-6 took 1,345 s. The top's final netlist was not used here.
