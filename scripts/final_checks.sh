@@ -9,7 +9,7 @@ logs=build/final_checks
 rm -rf "$logs"
 mkdir -p "$logs"
 
-tile=build/erft_tile/results/asap7/erft_tile/base
+tile=build/erft_tile/results/asap7/erft_tile/eco
 top=${1:-build/erft_dfe/results/asap7/erft_dfe/base}
 
 step() {
@@ -38,6 +38,18 @@ step slvt openroad -python -exit scripts/check_slvt.py $top/6_final.odb $tile/6_
 step chains python3 scripts/scan_chains.py erft_dfe $top/6_final.v --tile $tile/6_final.v --out build/scan
 step shift tests/scan/run_shift.py --level erft_dfe --chains build/scan/erft_dfe_macro_chains.json \
     --tile-netlist $tile/6_final.v --top-netlist $top/6_final.v
+
+# Capture between staggered load and unload, with scan_en in its quiet interval
+step capture tests/scan/run_capture.py --level erft_dfe --chains build/scan/erft_dfe_macro_chains.json \
+    --tile-netlist $tile/6_final.v --top-netlist $top/6_final.v
+step scan_enable python3 scripts/scan_enable_timing.py --tile-netlist $tile/6_final.v --tile-spef $tile/6_final.spef \
+    --top-netlist $top/6_final.v --top-spef $top/6_final.spef --out build/scan_enable/final
+
+# Parked clock branches aged by 10%, per level
+step aging_tile python3 scripts/clock_aging.py --netlist $tile/6_final.v --spef $tile/6_final.spef \
+    --sdc constraints/erft_tile/func.sdc --out build/aging/erft_tile
+step aging_top python3 scripts/clock_aging.py --netlist $top/6_final.v --spef $top/6_final.spef \
+    --sdc constraints/erft_dfe/func.sdc --liberty build/erft_tile/abstract/erft_tile_{corner}.lib --out build/aging/erft_dfe
 
 # Flat timing in every mode, skew and insertion across the levels
 for mode in func capture shift mbist; do

@@ -3,7 +3,8 @@
 # Reads the flow's routed database, extracts it, and repairs what remains:
 # slew and capacitance (ECO_DESIGN), setup (ECO_SETUP), then hold. Only new
 # and resized cells move, and only the nets whose pins changed or moved are
-# routed again. The result is the routed database of the eco variant, which
+# routed again, or with ECO_REROUTE_ALL every net from its global route by the
+# flow's detailed routing. The result is a database of the eco variant, which
 # the flow then finishes and streams out as usual.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -41,9 +42,9 @@ foreach inst [$block getInsts] {
 }
 
 # Setup, then hold with delay cells, the other cells fixed in place
-# With ECO_REROUTE_ALL every signal net is routed again from new guides.
-# Run tile-6's incremental route re-routed every net over the old wires and
-# stopped at 629,000 violations.
+# With ECO_REROUTE_ALL every signal net is routed again from new global
+# routes. Run tile-6's incremental route re-routed every net over the old
+# wires and stopped at 629,000 violations.
 set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -112,11 +113,16 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $new_cells cells added, [dict size $touched] nets to route again"
 
+# With every net to route again, the flow's own detailed routing takes over
+# from the global routes, so that the wires come out as in the base run.
+# Run tile-6's ECO routed here left three M2 wires that the GDS lost.
 if {$reroute_all} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-} else {
-  global_route -end_incremental
+  write_db $out/5_1_grt.odb
+  write_sdc -no_timestamp $out/5_1_grt.sdc
+  exit
 }
+global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
