@@ -489,3 +489,19 @@ The RTL is frozen at commit ea7f29c ("Scan stitching by location, one-cell
 clock muxes, ten top chains, clock tree stages"), the last change that the
 first layout pass called for. Since then, an RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message.
+
+Two changes were made after the freeze, each for a failing test of the
+second design review (doc/design_review.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 01c2f95
+     - the slicers read a gated second sample register, latency 13
+     - S3: idle with random invalid samples at 17.26% of full load
+   * - 5e6a041
+     - the AXI slave drops READY one edge before a reset acts behind it
+     - S4: bench run ``reset_handshake`` failed 12 of 96 cases

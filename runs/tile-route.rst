@@ -1,5 +1,5 @@
-Tile to GDS (runs tile-4 and tile-5)
-====================================
+Tile to GDS (runs tile-4 to tile-6)
+===================================
 
 The tile went from its placed database through scan stitching, the clock
 tree, global and detailed routing, filler and GDS in the flow of
@@ -7,8 +7,8 @@ flow/tile.mk, and was then signed off as a whole.
 
 .. image:: img/tile-route.png
 
-The routed tile of run tile-5 (74.2 x 111.3 um), drawn by the flow's own
-final report. Samples enter on the south edge, everything else leaves on the
+The routed tile of run tile-6 after its ECO (74.4 x 111.6 um), drawn by
+flow/common/route_image.tcl without the supply nets. Samples enter on the south edge, everything else leaves on the
 north edge, and the clock enters in the middle of the north edge.
 
 Scan
@@ -137,3 +137,81 @@ listed in signoff/pending.
 
 Flat timing of tile-5 was run in func only. Shift and capture were run on
 tile-4, where they matched func at every corner.
+
+Run tile-6
+----------
+
+Run tile-6 carries the RTL change of the second design review's case S3: the
+slicers read the gated second sample register, so the latency is 13 cycles
+and the tile has 48 more flops (3,733). Two flow changes came with it. The
+tile's flow gives its sample inputs a minimum input delay of -45 ps
+(constraints/erft_tile/flow.sdc), because at the top these ports are wired
+straight to the tile's pins and the capture clock comes through about 0.8 ns
+of the top's tree; run top-5 had read -22 to -29 ps of hold there. And the
+HB delay cells are freed for the hold repair after the clock tree
+(flow/common/cts_post.tcl), although the repair then used none.
+
+The tile came out at 74.4 x 111.6 um. Detailed routing ended with 0
+violations (7,440, 1,359, 1,100, 52, 0 after iterations 0 to 4). Sign-off's
+first whole run failed one check, electrical: a scan-enable branch of 85 SE
+pins, driven by one BUFx10 over a long wire, reached 386 ps of slew at SS
+against Liberty's 320 ps, which the flow's repair had estimated below the
+limit.
+
+::
+
+   fail slew/func/SS: 50 pins over; worst lms/errors[8]$_DFF_P_/SE 0.3864 ns (at most 0.32)
+
+The ECO stage (``make tile-eco``, flow/common/eco.tcl) reads the routed
+database, extracts it, and runs ``repair_design`` with a 20% slew and
+capacitance margin and a hold repair at 5 ps. It inserted one buffer on that
+net and found no hold misses:
+
+::
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0033] No hold violations found.
+
+Its first version routed the changed nets again in the same session. That
+re-routed every net over the old wires and was stopped at 629,426
+violations; with every wire removed first, the session's own detailed route
+came out clean, but it wrote paths that continue on M2 after a via with a
+zero extension, and the GDS lost three M2 wires there (sign-off lvs,
+``gds/wires``). The ECO now stops after global routing, and the flow's own
+detailed routing finishes the eco variant (0 violations), which the
+abstract, the top's GDS and sign-off use.
+
+The whole run on the eco variant, with ``--record``, ended ``SIGNOFF PASS
+erft_tile: 26 passed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-5
+     - tile-6 after its ECO
+   * - setup slack at SS
+     - +71.1 ps
+     - +51.2 ps
+   * - hold slack at FF
+     - +7.7 ps
+     - +10.9 ps
+   * - static IR drop, worst rail
+     - 0.27%
+     - 0.23% (1.61 mV, VDD)
+   * - clock latency and skew (sign-off's figures)
+     - 313.6 ps, 37.8 ps
+     - 315.2 ps, 45.8 ps
+   * - cell area
+     - 4,567.8 um2
+     - 4,608.4 um2
+   * - utilization (scripts/check_floorplan.py)
+     - 58.6%
+     - 58.8%
+
+Four mutants survived in the tile's run (18, 90, 101 and 108: a constant bit
+of the monitor select's bound, the coefficient update strobe stuck at 1, the
+valid term of the decision enable stuck at 1, and the threshold builder's
+partial update stuck at 1). The mutants check passes, and no better test was
+written for them in this run.

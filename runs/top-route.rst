@@ -125,6 +125,37 @@ iteration with 5,523 violations (22,551, 6,532, 5,523 after iterations 0 to
 2, most of them end-of-line keep-outs on M2 and spacing on M3), because the
 next run needed the machine's memory (the router held 22 to 25 GB).
 
+Run top-6
+---------
+
+Run top-6 is the first top built on the tile of run tile-6 (the gated second
+sample register, sample inputs with their own hold delay) and with the RTL
+and constraints of the second review: the reset ordering at the AXI slave,
+20 ps of pin skew between core_clk and axi_clk and among the test clocks in
+capture, and the flow constraints with a free ``scan_en``. The floorplan is
+that of top-5, with the tile 74.4 x 111.6 um: core 655.0 x 221.9 um, die
+656.7 x 224.1 um, 52.9% at floorplan.
+
+After the clock tree the flow's hold repair reached its 20 ps margin with
+9,566 hold buffers, and the test inputs of group 0's mux and the AXI mux sat
+on the port's net:
+
+::
+
+   Put g_group\[0\].u_clock_mux.mux A1 back on test_clk[0].
+   Put u_axi_clock_mux.mux A1 back on test_clk[0].
+   Clock balance: latest branch at 737.1 ps (slow)
+
+Global routing passed with no overflow. The repair at global route took
+47 minutes and left, by the flow's estimate, setup -156.1 ps on paths from
+``scan_en`` to the tiles' pins, which only the flow times (``scan_en`` is at
+core_clk there, and held by case analysis in every sign-off mode), and hold
+-43.8 ps at ``u_state_loop.state[1]``. Global routing was done once more by
+mistake after an edit of flow/top.mk, whose content is in the global route's
+stamp; it was stopped and the first result kept (``make -t top-grt``), since
+the edit did not touch the global route's settings. Detailed routing ran at
+14 threads instead of 8, to finish within the session.
+
 Next
 ----
 

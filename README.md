@@ -12,35 +12,31 @@ monitor in five SRAMs, memory BIST and a test data register.
 
 ![Routed tile](runs/img/tile-route.png)
 
-The routed tile of run tile-5 (74.2 x 111.3 um), drawn by the flow's final report.
+The routed tile of run tile-6 after its ECO (74.4 x 111.6 um), drawn by flow/common/route_image.tcl without the supply nets.
 
-**Status: not signed off.** The tile is routed to GDS and its whole sign-off
-run (`signoff run signoff/erft_tile.toml`) passes every check. The top is
-scan-stitched and has its clock tree, but global routing fails on congestion
-in one column of the SRAM block (runs/top-route.rst), so the top has no
-routed layout, GDS or sign-off run beyond the early checks. signoff/pending
-lists every check that can't pass yet, with its figure. The RTL is frozen at
-commit ea7f29c (doc/specification.rst, "RTL freeze"). Each figure below names
-the run that made it (runs/README.rst).
+**Status: not signed off.** TOPSTATUS signoff/pending lists every check that
+doesn't pass, with its figure. The RTL was frozen at commit ea7f29c and
+changed since for two design review cases only (doc/specification.rst, "RTL
+freeze"). Each figure below names the run that made it (runs/README.rst).
 
 ## Targets and measured results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput | 48 symbols per cycle (51 GBd) | 48 | bench `workload` |
-| Latency | 16 cycles or fewer | 12 | bench `workload` |
-| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +71.1 ps (sign-off); top -63.8 ps after the tree (flow estimate), not routed | tile-5, top-4 |
-| Hold at FF, 8 ps | not negative | tile +7.7 ps (sign-off); top -85.4 ps after the tree (flow estimate) | tile-5, top-4 |
-| Clock within 30 ps of the common mean | every register, each corner | tile alone 21.4 / 16.0 / 15.2 ps at SS / TT / FF; macro not measured (top not routed) | tile-5 |
-| Tile shape | 2:3 at 52% | 74.2 x 111.3 um, 52.0% placed, 58.6% routed (open) | tile-5 |
-| Top utilization | 53% | 55.4% over the core after the tree, 17.2% over the strip (open) | top-4 |
-| Channels | 10 um or less | 9.6 um | top-4 |
-| Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top not routed | tile-5 |
-| SLVT share | 35% or less | tile 0.41% routed (tile-4), 0% placed top | tile-4, top-1 |
-| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | tile 0.27% at the workload (sign-off); shift mode 0.47% / 0.46% on the placed top with the routed tile (interim) | tile-5, runs/interim-checks.rst |
-| Idle power | 15% of full load or less | 3.79% on the placed top with the routed tile (interim) | runs/interim-checks.rst |
-| Scan chains | 400 flops or fewer, within 10% | 90 chains of 362 to 369 (1.9%), all flushed with staggered clocks, on the placed top with the routed tile | runs/interim-checks.rst |
-| Line and branch coverage | 90% | top 100% / 100%, tile 100% / 100% | sign-off `coverage` |
+| Latency | 16 cycles or fewer | 13 | bench `workload` |
+| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | TILESETUP; TOPSETUP | tile-6, top-6 |
+| Hold at FF, 8 ps | not negative | TILEHOLD; TOPHOLD | tile-6, top-6 |
+| Clock within 30 ps of the common mean | every register, each corner | SKEW | tile-6, top-6 |
+| Tile shape | 2:3 at 52% | 74.4 x 111.6 um, 58.8% routed (open) | tile-6 |
+| Top utilization | 53% | TOPUTIL | top-6 |
+| Channels | 10 um or less | 8.3 um | top-6 |
+| Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; TOPLAYERS | tile-6, top-6 |
+| SLVT share | 35% or less | SLVT | top-6 |
+| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | IR | tile-6, top-6 |
+| Idle power | 15% of full load or less | IDLE | IDLERUN |
+| Scan chains | 400 flops or fewer, within 10% | CHAINS | top-6 |
+| Line and branch coverage | 90% | top 100% / 100% | sign-off `coverage` |
 
 Open work is listed in signoff/pending. Checks that this README claims were run
 are in runs/, with their report lines.
@@ -55,10 +51,11 @@ and is needed for the tests. Nothing else is installed.
 | Command | What it does |
 |---|---|
 | `make test` | the checks that CI runs (below); ends with a line "N passed, N failed" |
-| `make tile-final tile-abstract` | the tile to GDS, and its abstract for the top (one session a corner) |
-| `make top-final` | the top to GDS on the tile's abstract (global routing fails at present) |
+| `make tile-eco tile-abstract` | the tile to GDS through its slew and hold ECO, and its abstract for the top (one session a corner) |
+| `make top-final` | the top to GDS on the tile's abstract |
+| `make top-eco` | a setup and hold ECO on the routed top, finished as the eco variant (not used by run top-6) |
 | `make scan-tile`, `make scan-top` | chain tracing, the hand-off chain file and the staggered shift simulation |
-| `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, flat timing in every mode and corner, idle power, shift IR |
+| `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, staggered shift and capture, `scan_en` timing, parked-branch aging, flat timing in every mode and corner, idle power, shift IR |
 | `make top-ir` | the top's static IR analysis at floorplan, with estimated tile currents |
 | `make xcheck` | the four-state Icarus power-up run |
 | `python3 model/erft_model.py --self-test` | the reference model's own check |
