@@ -124,6 +124,36 @@ taps included.
      - not run
      - not read
      - 54.6% at floorplan
+   * - tile-6
+     - erft_tile
+     - GDS after its ECO, whole sign-off run passes
+     - +51.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,608.4
+     - 58.8%
+   * - top-5
+     - erft_dfe
+     - detailed routing, stopped
+     - -37.7 (flow, global route)
+     - not read
+     - -22.0 (flow)
+     - 0
+     - 5,523 router markers at iteration 2
+     - not read
+     - 53.0% placed
+   * - top-6
+     - erft_dfe
+     - TOP6STAGE
+     - TOP6WNS
+     - TOP6TNS
+     - TOP6HOLD
+     - 0
+     - TOP6DRC
+     - TOP6AREA
+     - TOP6UTIL
 
 Records
 -------

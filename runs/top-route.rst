@@ -154,7 +154,24 @@ core_clk there, and held by case analysis in every sign-off mode), and hold
 mistake after an edit of flow/top.mk, whose content is in the global route's
 stamp; it was stopped and the first result kept (``make -t top-grt``), since
 the edit did not touch the global route's settings. Detailed routing ran at
-14 threads instead of 8, to finish within the session.
+14 threads instead of 8, to finish within the session, and at its fourth
+iteration (233 violations) the kernel's out-of-memory killer stopped it,
+since two sign-off runs and the tile's ECO shared the machine. It ran again at
+12 threads on its own and took 65 minutes (29 GB at its peak):
+
+::
+
+   iteration    0      1      2    3   4   5 to 63
+   violations  22,260  6,145  5,300  224  18  3, then 1
+
+One marker was left after the router's last iteration, a metal spacing on M4
+between the eye monitor's first SRAM and a counter net at its edge:
+
+::
+
+   violation type: Metal Spacing
+     srcs: inst:u_eye_monitor.g_bank\[0\].u_sram.macro net:u_eye_monitor.g_bank\[1\].g_counter\[0\].carry\[1\]
+     bbox = (102.9760, 178.9920) - (103.0000, 179.0400) on Layer M4
 
 Next
 ----
