@@ -151,8 +151,9 @@ the design as it stood, and the design was changed only where that failed.
        allowance: the review's example (core reset register to the AXI state
        register) had +8.4 ps of hold and -31.6 ps with 40 ps of skew, and
        the allowance cost 148 hold buffers. Sign-off ``slack`` on the top.
-     - fixed in the constraints; the top's sign-off figures are in
-       runs/top-route.rst
+     - fixed in the constraints; on the routed top (run top-6) capture
+       timing passes with the allowance, and func still misses setup and
+       hold elsewhere (runs/top-route.rst), open
    * - S2
      - Idle lanes park the gated clock branches for years while the running
        ones toggle, and bias temperature instability then skews them apart
@@ -164,8 +165,8 @@ the design as it stood, and the design was changed only where that failed.
        review's example path is not one: the tile's incoming state register
        is on the running branch.
      - passes on the routed tile (10 of 10; running to parked hold +15.5 ps
-       aged against +20.7 ps fresh at FF, run tile-6, before its ECO); the
-       top in runs/top-route.rst
+       aged against +20.7 ps fresh at FF, run tile-6, before its ECO); not
+       run on the final top, open
    * - S3
      - Samples that change while ``ffe_valid`` is low (noise on an unused
        lane) reach the slicers through the ungated input register, so every
@@ -194,5 +195,6 @@ the design as it stood, and the design was changed only where that failed.
      - ``scripts/scan_enable_timing.py`` and ``tests/scan/run_capture.py``
        (staggered load, aligned capture, staggered unload), each with
        ``tests/scan/bad_scan_enable.sh``.
-     - passes on the routed tile (run tile-6); the top in
-       runs/top-route.rst
+     - passes on the routed tile (run tile-6), and the capture sequence
+       passes on the final netlists of run top-6; the timing check was not
+       run on the final top, open

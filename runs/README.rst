@@ -146,14 +146,14 @@ taps included.
      - 53.0% placed
    * - top-6
      - erft_dfe
-     - TOP6STAGE
-     - TOP6WNS
-     - TOP6TNS
-     - TOP6HOLD
+     - GDS, sign-off in parts fails
+     - -141.5
+     - -11,200 (254 endpoints)
+     - -34.7 func, -805.0 shift
      - 0
-     - TOP6DRC
-     - TOP6AREA
-     - TOP6UTIL
+     - 1 router marker, 28 M9.W.5
+     - 5,867.7
+     - 53.9%
 
 Records
 -------

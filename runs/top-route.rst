@@ -1,10 +1,17 @@
-Top level to global routing (runs top-2 to top-4)
-=================================================
+Top level to GDS (runs top-2 to top-6)
+======================================
 
 The top went through scan stitching, the clock tree of runs/clock-tree.rst
 and timing repair three times, and global routing stopped each time on
-congestion at the west end of the strip, where the SRAMs stand. No run of
-the top has reached detailed routing or GDS.
+congestion at the west end of the strip, where the SRAMs stand. Run top-5
+routed globally after a floorplan change, and run top-6 reached GDS and its
+first sign-off runs.
+
+.. image:: img/top-route.png
+
+The routed top of run top-6 (656.7 x 224.1 um), drawn by
+flow/common/route_image.tcl without the supply nets. The SRAMs stand at the
+west end of the strip, the tiles along the south edge.
 
 Run top-2
 ---------
@@ -173,17 +180,66 @@ between the eye monitor's first SRAM and a counter net at its edge:
      srcs: inst:u_eye_monitor.g_bank\[0\].u_sram.macro net:u_eye_monitor.g_bank\[1\].g_counter\[0\].carry\[1\]
      bbox = (102.9760, 178.9920) - (103.0000, 179.0400) on Layer M4
 
-Next
-----
+Sign-off of top-6
+~~~~~~~~~~~~~~~~~
 
-The floorplan needs a horizontal corridor through the SRAM block. The two
-eye monitor SRAMs can stand apart with a channel of about 10 um between
-them, at the height where the west pins enter, so that the crossing nets
-have M2 and M4 there as well as M6. The hold misses on the scan links at
-the state loop and on the tiles' sample inputs (-27.3 ps in top-3, whose
-nets are kept free of buffers) need an ECO stage after routing, or a larger
-hold margin on the tile's sample inputs.
+The top's sign-off ran in parts, each with its own folder: the function
+checks on RTL with ``--record`` (lock, design, bench, coverage, mutants: all
+pass, 15 bench items including ``idle_noise`` and ``reset_handshake``), the
+layout checks with ``--record``, DRC alone, and crossings and structure once
+more after their entries were written. The parts gave:
 
-Not run at the top: detailed routing, GDS, extraction, sign-off beyond the
-early checks, flat timing of the routed macro, and the idle power and shift
-IR checks on final netlists.
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - lock, design, bench, coverage, mutants, size, structure, crossings,
+       placement, macros, grid, equiv, rtl, gatesim, lvs, corners, sdc,
+       constrained, exceptions, levels
+     - pass (some report only their pending row, which is now removed)
+   * - slack
+     - setup func SS -141.5 ps (eye monitor SRAM address, 254 endpoints);
+       hold func FF -34.7 ps (26 endpoints); removal shift -268 to -289 ps
+       at START's synchronizer; hold shift -525 to -805 ps at the tiles'
+       sample inputs, -142 to -188 ps at ``tdr_tdo``; capture and mbist pass
+   * - clocks
+     - output-register clock slew 195.6 ps at TT against 60, port skew 50.8
+       to 55.9 ps against 47.1
+   * - electrical
+     - ``test_mode`` net slew 5.27 ns at SS (never buffered, held by case
+       analysis in the flow)
+   * - parasitics, power, ir
+     - 7 nets without parasitics, all but one named after ``test_clk[0]``;
+       power and IR stopped on the same names
+   * - routing
+     - one M4 spacing marker at the eye monitor SRAM
+   * - drc (own folder)
+     - 28 markers of M9.W.5: the 8 um M9 straps exceed the 2 um width rule
+   * - goals
+     - no bench figure in the layout part; the function part measured 48
+       symbols a cycle and 13 cycles
+
+Figures of the layout part: setup -141.5 ps, hold -805.0 ps (shift), cell
+area 5,867.7 um2, wire 747,780 um, 36,208 timed endpoints.
+
+The project's own checks on the final netlists (scripts/final_checks.sh):
+
+floorplan of both levels (top 53.9% over the core, 16.4% over the strip,
+channels 8.53 um), SLVT (0.48% of the macro's cells), chains (90 chains of
+363 to 374 flops, 2.94% apart), the staggered shift of all 90 chains and the
+capture sequence with ``scan_en`` in its quiet interval all pass. The
+``scan_en`` timing, aging, flat timing, idle power and shift IR steps had not
+finished when the session ended, so they have no result on the final
+netlists.
+
+Open
+~~~~
+
+The fixes that these runs call for and that were not made: rename the clock
+nets that carry brackets from ``test_clk[0]`` after the tree, free
+``test_mode`` in the flow constraints (or buffer it by script), narrow the M9
+straps to 2 um or split them, give the output registers a shorter clock
+branch, and constrain the functional inputs in shift so that the tiles'
+sample inputs are not timed there against the wrong group.
+

@@ -2,7 +2,7 @@
 include = ["signoff/erft_dfe.limits.toml", "signoff/erft_dfe.bumps.toml"]
 design = "designs/erft_dfe.json"
 patience = 4
-related_clocks = [["core_clk", "axi_clk"]]
+related_clocks = [["core_clk", "axi_clk"], ["test_clk0", "test_clk1", "test_clk2", "test_clk3"]]
 
 [vars]
 results = "build/erft_dfe/results/asap7/erft_dfe/base"
@@ -45,6 +45,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Word addresses: the register map is 32-bit aligned, so bits 1 and 0 of
+# both addresses are not read (interface, register map)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so address bits 1 and 0 select nothing"
+
 # Scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -64,3 +71,65 @@ name = "*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Crossings
+# core_clk and axi_clk have a fixed phase, and so have the four test clocks,
+# which are aligned in capture and a quarter period apart in shift. TCK
+# (test_clk0 in func and mbist) is asynchronous to both core clocks.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stages"]
+reason = "core_rst_n enters core_clk through erft_reset_sync (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.stages"]
+reason = "axi_rst_n enters axi_clk through erft_reset_sync (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["tdr_rst_n"]
+to = ["u_tdr.u_start_sync.stages"]
+reason = "tdr_rst_n clears START's core-side synchronizer at once, since TCK may be stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_tdr.u_reset_sync.stages[1]"]
+reason = "the TDR's synchronized reset clears START's core-side synchronizer and releases on TCK while START is 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tdr.start"]
+reason = "BIST start from TCK to core_clk through erft_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.state[3]"]
+to = ["u_tdr.u_done_sync.stages"]
+reason = "BIST done from core_clk to TCK through erft_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.state[3]", "u_mbist.fail"]
+to = ["u_tdr.shift_register"]
+reason = "pass and fail enter the TDR only while the synchronized done is set, when they no longer change"
+
+[[crossing]]
+scheme = "other"
+from = ["g_tile[*].u_tile.scan_out", "u_axi_regs.ar_address[12]", "u_axi_regs.w_data[3]", "u_capture.capture_acknowledge", "u_capture.stage1_data", "u_capture.stage2_data", "u_eye_monitor.histogram_read_data[12]"]
+to = ["scan_out"]
+reason = "the scan outputs carry data only in shift, where each chain's group clock launches and times them; in func they are unused and timed against TCK only for a bound"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+reason = "the scan inputs carry data only in shift, against each chain's group clock; in func they are held by the tester"
+
+[[crossing]]
+scheme = "static"
+from = ["tdr_rst_n"]
+modes = ["capture"]
+reason = "the TAP holds tdr_rst_n high through a scan test, so in capture it does not change"

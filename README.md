@@ -14,8 +14,13 @@ monitor in five SRAMs, memory BIST and a test data register.
 
 The routed tile of run tile-6 after its ECO (74.4 x 111.6 um), drawn by flow/common/route_image.tcl without the supply nets.
 
-**Status: not signed off.** TOPSTATUS signoff/pending lists every check that
-doesn't pass, with its figure. The RTL was frozen at commit ea7f29c and
+**Status: not signed off.** Both levels reach GDS. The tile (run tile-6,
+after its ECO) passes its whole sign-off run (`SIGNOFF PASS erft_tile: 26
+passed`). The top (run top-6) routed with one router marker left, and its
+sign-off runs, done in parts, fail on timing, on the slew of the `test_mode`
+net, and on parasitics, power and IR, which could not map a few clock nets
+named after `test_clk[0]` (runs/top-route.rst). signoff/pending lists every
+check that doesn't pass, with its figure. The RTL was frozen at commit ea7f29c and
 changed since for two design review cases only (doc/specification.rst, "RTL
 freeze"). Each figure below names the run that made it (runs/README.rst).
 
@@ -25,17 +30,17 @@ freeze"). Each figure below names the run that made it (runs/README.rst).
 |---|---|---|---|
 | Throughput | 48 symbols per cycle (51 GBd) | 48 | bench `workload` |
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
-| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | TILESETUP; TOPSETUP | tile-6, top-6 |
-| Hold at FF, 8 ps | not negative | TILEHOLD; TOPHOLD | tile-6, top-6 |
-| Clock within 30 ps of the common mean | every register, each corner | SKEW | tile-6, top-6 |
+| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +51.2 ps (sign-off); top -141.5 ps, 254 endpoints (sign-off, func) | tile-6, top-6 |
+| Hold at FF, 8 ps | not negative | tile +10.9 ps (sign-off); top -34.7 ps in func, 26 endpoints, and -805 ps in shift at the sample inputs (sign-off) | tile-6, top-6 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 45.8 ps sign-off skew; top fails sign-off's port skew at the output registers (55.9 ps against 47.1); flat timing of the macro not finished | tile-6, top-6 |
 | Tile shape | 2:3 at 52% | 74.4 x 111.6 um, 58.8% routed (open) | tile-6 |
-| Top utilization | 53% | TOPUTIL | top-6 |
-| Channels | 10 um or less | 8.3 um | top-6 |
-| Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; TOPLAYERS | tile-6, top-6 |
-| SLVT share | 35% or less | SLVT | top-6 |
-| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | IR | tile-6, top-6 |
-| Idle power | 15% of full load or less | IDLE | IDLERUN |
-| Scan chains | 400 flops or fewer, within 10% | CHAINS | top-6 |
+| Top utilization | 53% | 53.9% over the core, 16.4% over the strip | top-6 |
+| Channels | 10 um or less | 8.53 um | top-6 |
+| Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top signals on M2-M7 (748 mm of wire, 4.4 mm on M7), M8-M9 power only | tile-6, top-6 |
+| SLVT share | 35% or less | 0.48% of the macro's cells (tile 0.45%) | top-6 |
+| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | tile 0.23% at the workload (sign-off); top not measured, sign-off's IR could not run (open) | tile-6, top-6 |
+| Idle power | 15% of full load or less | 3.61% held samples, 4.82% with noise, on the placed top with the routed tile-6 (interim) | runs/interim-checks.rst |
+| Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-6 |
 | Line and branch coverage | 90% | top 100% / 100% | sign-off `coverage` |
 
 Open work is listed in signoff/pending. Checks that this README claims were run
