@@ -165,8 +165,9 @@ the design as it stood, and the design was changed only where that failed.
        review's example path is not one: the tile's incoming state register
        is on the running branch.
      - passes on the routed tile (10 of 10; running to parked hold +15.5 ps
-       aged against +20.7 ps fresh at FF, run tile-6, before its ECO); not
-       run on the final top, open
+       aged against +20.7 ps fresh at FF, run tile-6, before its ECO); the
+       final top fails, running to parked hold -4.0 ps aged against +7.7 ps
+       fresh (run top-6), open
    * - S3
      - Samples that change while ``ffe_valid`` is low (noise on an unused
        lane) reach the slicers through the ungated input register, so every
@@ -196,5 +197,5 @@ the design as it stood, and the design was changed only where that failed.
        (staggered load, aligned capture, staggered unload), each with
        ``tests/scan/bad_scan_enable.sh``.
      - passes on the routed tile (run tile-6), and the capture sequence
-       passes on the final netlists of run top-6; the timing check was not
-       run on the final top, open
+       and the ``scan_en`` timing check pass on the final netlists of run
+       top-6

@@ -228,10 +228,19 @@ The project's own checks on the final netlists (scripts/final_checks.sh):
 floorplan of both levels (top 53.9% over the core, 16.4% over the strip,
 channels 8.53 um), SLVT (0.48% of the macro's cells), chains (90 chains of
 363 to 374 flops, 2.94% apart), the staggered shift of all 90 chains and the
-capture sequence with ``scan_en`` in its quiet interval all pass. The
-``scan_en`` timing, aging, flat timing, idle power and shift IR steps had not
-finished when the session ended, so they have no result on the final
-netlists.
+capture sequence with ``scan_en`` in its quiet interval all pass, and so do
+the ``scan_en`` timing against the quiet interval at SS and FF and the tile's
+aging check. These fail:
+
+- flat timing, func at SS: setup -141.5 ps (TNS -9,774 ps), and the farthest
+  register 148.8 ps from the common mean (``u_state_loop.state[2]``) against
+  30 ps; shift and capture fail as well
+- aging at the top, 5 of 10: running to parked hold at FF -4.0 ps aged
+  against +7.7 ps fresh (``fec_symbol[25]`` SI), and misses that are there
+  fresh too (SRAM address setup -23.5 ps, SRAM write data hold -10.8 ps)
+
+Idle power, shift IR and flat timing in mbist had not finished when the
+session ended, so they have no result on the final netlists.
 
 Open
 ~~~~

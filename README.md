@@ -32,7 +32,7 @@ freeze"). Each figure below names the run that made it (runs/README.rst).
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
 | Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +51.2 ps (sign-off); top -141.5 ps, 254 endpoints (sign-off, func) | tile-6, top-6 |
 | Hold at FF, 8 ps | not negative | tile +10.9 ps (sign-off); top -34.7 ps in func, 26 endpoints, and -805 ps in shift at the sample inputs (sign-off) | tile-6, top-6 |
-| Clock within 30 ps of the common mean | every register, each corner | tile 45.8 ps sign-off skew; top fails sign-off's port skew at the output registers (55.9 ps against 47.1); flat timing of the macro not finished | tile-6, top-6 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 45.8 ps sign-off skew; top fails sign-off's port skew at the output registers (55.9 ps against 47.1); flat timing of the macro: farthest register 148.8 ps from the common mean (open) | tile-6, top-6 |
 | Tile shape | 2:3 at 52% | 74.4 x 111.6 um, 58.8% routed (open) | tile-6 |
 | Top utilization | 53% | 53.9% over the core, 16.4% over the strip | top-6 |
 | Channels | 10 um or less | 8.53 um | top-6 |
