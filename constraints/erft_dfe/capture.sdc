@@ -43,6 +43,30 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Input budgets of the test modes count from the mean clock arrival at the
+# registers that take the input. Groups 1 to 3 clock no register of the top,
+# so the timer's mean is empty there and would give the ideal edge, about
+# 700 ps ahead of the tiles' registers (run top-6). Their inputs count
+# instead from the clock pin of the group's first tile: the tile's registers
+# take the clock its insertion delay later, 138 ps at FF, 173 ps at TT and
+# 235 ps at SS in the tile-6 abstract (build/erft_tile/abstract/*.latency).
+# The least of these bounds the earliest change from below and the greatest
+# the latest arrival from above, so each bound errs to the safe side.
+set tile_insertion_min 138
+set tile_insertion_max 235
+proc group_input_delay {group max min ports} {
+  global tile_insertion_min tile_insertion_max
+  set reference [at_mean_arrival test_clk$group]
+  if {[llength $reference] > 2} {
+    set_input_delay {*}$reference -max $max $ports
+    set_input_delay {*}$reference -min $min $ports
+    return
+  }
+  set pin [get_pins [format {g_tile[%d].u_tile/clk} [expr {2 * $group}]]]
+  set_input_delay -clock test_clk$group -reference_pin $pin -max [expr {$max + $tile_insertion_max}] $ports
+  set_input_delay -clock test_clk$group -reference_pin $pin -min [expr {$min + $tile_insertion_min}] $ports
+}
+
 # Scan ports, each against its chain's group clock. Chains 0 to 9 are the
 # top's and 10 + 10t to 19 + 10t are tile t's, and tiles 2g and 2g + 1 are group g.
 for {set group 0} {$group < 4} {incr group} {
@@ -54,9 +78,8 @@ for {set group 0} {$group < 4} {incr group} {
     lappend scan_inputs "scan_in\[$chain\]"
     lappend scan_outputs "scan_out\[$chain\]"
   }
+  group_input_delay $group 2000 0 [get_ports $scan_inputs]
   set test [at_mean_arrival test_clk$group]
-  set_input_delay {*}$test -max 2000 [get_ports $scan_inputs]
-  set_input_delay {*}$test -min 0 [get_ports $scan_inputs]
   set_output_delay {*}$test -max 2000 [get_ports $scan_outputs]
   set_output_delay {*}$test -min 0 [get_ports $scan_outputs]
 }
@@ -69,9 +92,7 @@ for {set group 0} {$group < 4} {incr group} {
   for {set bit [expr {96 * $group}]} {$bit < 96 * ($group + 1)} {incr bit} {
     lappend samples "ffe_sample\[$bit\]"
   }
-  set test [at_mean_arrival test_clk$group]
-  set_input_delay {*}$test -max 2000 [get_ports $samples]
-  set_input_delay {*}$test -min 0 [get_ports $samples]
+  group_input_delay $group 2000 0 [get_ports $samples]
 }
 set test [at_mean_arrival test_clk0]
 set group0_inputs [get_ports {ffe_valid s_axi_awaddr[*] s_axi_araddr[*] s_axi_wdata[*] s_axi_wstrb[*] s_axi_awvalid

@@ -39,6 +39,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) $(SRAM_LIBS)
 export HOLD_SLACK_MARGIN = 20
+# Setup keeps 30 ps at the repairs after the tree and at global routing, and
+# hold repair may not take it: run top-6 read -141.5 ps at sign-off on eye
+# monitor SRAM address paths that hold buffers had lengthened.
+export SETUP_SLACK_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan, macros and pins
@@ -52,7 +56,9 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/common/check_flow.tcl
 export GRID_M8_WIDTH ?= 2.0
-export GRID_M9_WIDTH ?= 8.0
+export GRID_M9_WIDTH ?= 2.0
+export GRID_M9_STRAPS ?= 3
+export GRID_M9_GAP ?= 1.0
 
 # Placement
 export PLACE_DENSITY = 0.55

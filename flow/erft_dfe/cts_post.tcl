@@ -11,6 +11,72 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The nearest x to a buffer's place in the row at y that no SRAM or its
+# halo covers, since the SRAMs reach down to the tile row at the west end
+proc clear_of_srams {x y width} {
+  set block [ord::get_db_block]
+  if {![info exists ::env(SRAM_HALO)]} {
+    utl::error FLW 923 "SRAM_HALO is not set at the clock tree stage."
+  }
+  set halo [expr {round($::env(SRAM_HALO) * [$block getDbUnitsPerMicron])}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![string match fakeram* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set left [expr {[$box xMin] - $halo - $width}]
+      set right [expr {[$box xMax] + $halo + $width}]
+      if {$y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo && $x > $left && $x < $right} {
+        set x [expr {$x - $left < $right - $x ? $left : $right}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
+# The nearest x to x in the row at y, within the core, that no SRAM or its
+# halo covers. clear_of_srams steps off one SRAM at a time and can swing for
+# ever between two SRAMs whose halos meet, as in the SRAM column at the west
+# end; this one tries places outwards, 1 um at a time.
+proc free_spot {x y width} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo - $width}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo + $width}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  for {set step 0} {$step <= 600} {incr step} {
+    foreach sign {1 -1} {
+      set candidate [expr {$x + $sign * $step * $dbu}]
+      if {$candidate < [$core xMin] + $width || $candidate > [$core xMax] - 2 * $width} {
+        continue
+      }
+      set free 1
+      foreach box $boxes {
+        lassign $box left bottom right top
+        if {$y >= $bottom && $y <= $top && $candidate > $left && $candidate < $right} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $candidate
+      }
+    }
+  }
+  utl::error FLW 927 "No place clear of the SRAMs within 600 um of [expr {$x / $dbu}], [expr {$y / $dbu}] um."
+}
+
 # The first net at or above a net whose driver is not a tree buffer
 proc clock_root_net {net} {
   while {1} {
@@ -88,6 +154,66 @@ while {$removed} {
 }
 puts "Put the group muxes on [$spine_net getName] and removed $buffers_removed unloaded tree buffers."
 
+# test_clk[0] to the group 0 and AXI muxes
+# The port sits at the die's north-west corner and the two muxes at the
+# strip's middle, 320 um away. On one wire their inputs saw 467 ps of slew
+# and 330 ps of delay in run top-6, so in shift group 0's registers took
+# test_clk[0] 390 ps after the TDR's. A chain of BUFx12, one every 80 um or
+# less from the port to the muxes, drives them now.
+proc buffer_chain {net loads name master_name reach} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set source [$net getFirstOutput]
+  if {$source ne "NULL"} {
+    lassign [centre [[$source getInst] getBBox]] x0 y0
+  } else {
+    lassign [centre [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]] x0 y0
+  }
+  set x1 0
+  set y1 0
+  foreach iterm $loads {
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    set x1 [expr {$x1 + $x / [llength $loads]}]
+    set y1 [expr {$y1 + $y / [llength $loads]}]
+  }
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {int(ceil($length / ($reach * [$block getDbUnitsPerMicron]))) + 1}]
+  set current $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {$stages == 1 ? 1.0 : double($stage) / ($stages - 1)}]
+    set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+    set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    set x [expr {min(max($x, [$core xMin] + [$master getWidth]), [$core xMax] - 2 * [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin] + $row_height), [$core yMax] - 2 * $row_height)}]
+    set x [free_spot $x $y [$master getWidth]]
+    set buffer [odb::dbInst_create $block $master ${name}_$stage]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $current
+    set current [odb::dbNet_create $block ${name}_${stage}_net]
+    $current setSigType CLOCK
+    [$buffer findITerm Y] connect $current
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $current
+  }
+  puts [format "%s: %d buffers over %.1f um to %d loads" $name $stages \
+    [expr {$length / double([$block getDbUnitsPerMicron])}] [llength $loads]]
+}
+set mux_inputs {}
+foreach iterm [$test_clock_net getITerms] {
+  if {[string match *clock_mux* [[$iterm getInst] getName]]} {
+    lappend mux_inputs $iterm
+  }
+}
+if {[llength $mux_inputs] != 2} {
+  utl::error FLW 926 "Expected two clock mux inputs on [$test_clock_net getName], found [llength $mux_inputs]."
+}
+buffer_chain $test_clock_net $mux_inputs clock_port_test_clk0 BUFx12_ASAP7_75t_L 80
+
 # SRAM clocks
 # Each SRAM takes the nearest leaf net of its own clock's register tree.
 set leaves {}
@@ -152,6 +278,67 @@ proc tree_of_pin {pin} {
   return [[clock_tree_root [[$inst findITerm CLK] getNet]] getName]
 }
 
+# Long leaves
+# The tree builder gave a few small gated trees leaves that reach 90 to
+# 125 um, where the output registers sit at the die's edges and the state
+# registers by the tiles: in run top-6 the fec_symbol registers saw 196 ps of
+# clock slew against 60 and stood 56 ps from the mean against 47. Sinks of a
+# leaf more than 50 um from its buffer get a BUFx8 of their own among them,
+# one for each 30 um square that holds some.
+set split_count 0
+set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+  set leaf 1
+  set clusters [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      set leaf 0
+      break
+    }
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 50 * $dbu} {
+      dict lappend clusters "[expr {$x / (30 * $dbu)}],[expr {$y / (30 * $dbu)}]" [list $iterm $x $y]
+    }
+  }
+  if {!$leaf || [dict size $clusters] == 0} {
+    continue
+  }
+  dict for {key sinks} $clusters {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      set x [expr {$x + [lindex $sink 1] / [llength $sinks]}]
+      set y [expr {$y + [lindex $sink 2] / [llength $sinks]}]
+    }
+    set x [free_spot $x $y [$split_master getWidth]]
+    set buffer [odb::dbInst_create $block $split_master clock_leaf_split_$split_count]
+    $buffer setLocation [expr {$x - [$split_master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set branch [odb::dbNet_create $block clock_leaf_split_${split_count}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    puts [format "Long leaf %s: %d sinks around %.1f, %.1f um on clock_leaf_split_%d" [$net getName] \
+      [llength $sinks] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $split_count]
+    incr split_count
+  }
+}
+puts "Split $split_count clusters off long leaves."
+
 # Gated branches inside each of the top's own trees
 set ::clock_balance_prefix clock_gate_balance
 set trees [dict create]
@@ -161,33 +348,6 @@ foreach branch [clock_gate_branches] {
 dict for {root branches} $trees {
   puts "Clock balance: gated branches of $root"
   balance_clock_branches $branches slow BUFx2_ASAP7_75t_L 6
-}
-
-# The nearest x to a buffer's place in the row at y that no SRAM or its
-# halo covers, since the SRAMs reach down to the tile row at the west end
-proc clear_of_srams {x y width} {
-  set block [ord::get_db_block]
-  if {![info exists ::env(SRAM_HALO)]} {
-    utl::error FLW 923 "SRAM_HALO is not set at the clock tree stage."
-  }
-  set halo [expr {round($::env(SRAM_HALO) * [$block getDbUnitsPerMicron])}]
-  set moved 1
-  while {$moved} {
-    set moved 0
-    foreach inst [$block getInsts] {
-      if {![string match fakeram* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set box [$inst getBBox]
-      set left [expr {[$box xMin] - $halo - $width}]
-      set right [expr {[$box xMax] + $halo + $width}]
-      if {$y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo && $x > $left && $x < $right} {
-        set x [expr {$x - $left < $right - $x ? $left : $right}]
-        set moved 1
-      }
-    }
-  }
-  return $x
 }
 
 # Tile trunks
@@ -268,6 +428,17 @@ balance_clock_branches [concat $tree_branches $tile_branches] slow BUFx2_ASAP7_7
 # HB delay cells, barred with the other cells under x1, are freed here.
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# test_mode
+# The flow holds test_mode at 0, and its repair skips a net under case
+# analysis: in run top-6 one port buffer drove its 19 loads across 580 um,
+# and sign-off read 5.27 ns of slew there. Freed for one repair_design, the
+# net gets its tree; the SDC read again holds it once more.
+unset_case_analysis [get_ports test_mode]
+repair_design -verbose
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing_helper -max_buffer_percent 40
 
@@ -276,3 +447,38 @@ if {$result != 0} {
   error "Detailed placement after the clock tree failed: $message"
 }
 check_placement -verbose
+
+# Names
+# The tree builder names its buffers and nets after the port, with its
+# brackets (clkbuf_0_test_clk[0]_regs and the like). Sign-off's extraction
+# and power read such names apart from their layout (run top-6), so every
+# bracket in a name that no port gives is dropped.
+set renamed 0
+proc unbracketed {name} {
+  return [string map {\\ "" [ "" ] ""} $name]
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[llength [$net getBTerms]] || ![regexp {[][]} $name] || ![regexp {clk|clock} $name]} {
+    continue
+  }
+  set new [unbracketed $name]
+  while {[$block findNet $new] ne "NULL"} {
+    append new _
+  }
+  $net rename $new
+  incr renamed
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(clkbuf|delaybuf|clock)} $name] || ![regexp {[][]} $name]} {
+    continue
+  }
+  set new [unbracketed $name]
+  while {[$block findInst $new] ne "NULL"} {
+    append new _
+  }
+  $inst rename $new
+  incr renamed
+}
+puts "Renamed $renamed clock tree nets and cells without brackets."
