@@ -23,7 +23,7 @@ design-review finding R8.
      - 1.00% / 1.74%
      - 12.8% / 15.5%
      - 9.7% / 12.7%
-   * - 2.0 / 8 (chosen)
+   * - 2.0 / 8 (run top-6)
      - 0.82% / 1.34%
      - 11.3% / 12.8%
      - 7.7% / 10.1%
@@ -31,6 +31,10 @@ design-review finding R8.
      - 0.75% / 1.11%
      - 10.9% / 10.8%
      - 6.8% / 8.3%
+   * - 2.0 / 3 x 2 planned, built as 1 + 2 (run top-7)
+     - 1.30% / 1.13%
+     - 20.1% / 15.6%
+     - 15.0% / 12.8%
 
 M8 is at its widest at a 6 um pitch. An 8 um M9 strap keeps the tile pins
 under the top's 2.0% share, and 12 um gains little. The drop at the SRAMs and
@@ -39,3 +43,14 @@ solver reported 126 mA in one branch while the total load near it is 21 mA,
 and 5 to 11 mV along the SRAM pin straps where a hand estimate gives about
 0.1 mV. That has not been resolved; sign-off's ir check uses the same solver,
 so it stands as an open item, and ``make top-ir`` fails on it.
+
+The DRC deck allows M9 no wider than 2 um (M9.W.5), and top-6's 8 um straps
+broke it 28 times. Run top-7 planned each rail's strap under a bump column as
+a group of three 2 um straps, 1 um apart, all under the 16 um pad, each strap
+from a stripe command of its own. pdngen kept only one VDD strap and two VSS
+straps a column, which scripts/bump_sources.py found when the VDD bump at
+35.874, 44.550 um covered no VDD strap's centre line. The row above is that
+grid as built: the tile pins stayed under 2.0%, at 1.30% on VDD, and the SRAM
+and row figures rose to 20.1% and 15.0%, with the same doubt as above. From
+run top-8 one stripe command lays all six straps of a column
+(flow/erft_dfe/pdn.tcl), which a trial of pdngen on top-7's floorplan kept.
