@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] bumps.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -19,16 +18,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 2.0 and 4 gave 1.00% and 1.74%, 2.0 and 8 gave 0.82% and 1.34%, 2.0 and 12
 # gave 0.75% and 1.11%. M8 is at its widest.
 # The deck allows M9 no wider than 2 um (M9.W.5), and run top-6's single 8 um
-# straps broke it 28 times. Each rail's strap under a bump column is now a
-# group of GRID_M9_STRAPS straps of GRID_M9_WIDTH, GRID_M9_GAP apart (M9.S.8
-# asks 1 um between wide edges), so that the bump pad covers every strap of
-# its group.
+# straps broke it 28 times. Each rail's share of a bump column is now a group
+# of GRID_M9_STRAPS straps of GRID_M9_WIDTH, and all the straps of a column
+# stand GRID_M9_GAP apart (M9.S.8 asks 1 um between wide edges), centred on
+# the bump, so that its 16 um pad covers the centre line of every strap.
 set m8_width $::env(GRID_M8_WIDTH)
 set m9_width $::env(GRID_M9_WIDTH)
 set m9_straps $::env(GRID_M9_STRAPS)
 set m9_gap $::env(GRID_M9_GAP)
-set m9_spacing 1.2
-set m9_group [expr {$m9_straps * $m9_width + ($m9_straps - 1) * $m9_gap}]
+set m9_nets [concat [lrepeat $m9_straps VDD] [lrepeat $m9_straps VSS]]
+set m9_span [expr {2 * $m9_straps * $m9_width + (2 * $m9_straps - 1) * $m9_gap}]
 
 # Rails and straps over the strip and the tile channels, as in the tile
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -41,13 +40,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.2 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing 1.0 -pitch 6.0 -offset 1.0
 set first_column [lindex [lsort -real -index 1 [bump_array]] 0 1]
-# Strap k of the VDD group and strap k of the VSS group form one pair, a
-# group's width apart plus the spacing between the groups
-for {set strap 0} {$strap < $m9_straps} {incr strap} {
-  set m9_offset [expr {$first_column - $m9_spacing / 2 - $m9_group + $strap * ($m9_width + $m9_gap) - $core_left}]
-  add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_spacing + $m9_group - $m9_width}] \
-    -pitch $bump_pitch -offset $m9_offset -starts_with POWER
-}
+# One stripe set a bump column, VDD's straps then VSS's. The offset counts
+# from the die's edge. Run top-7 placed each strap of a group by a stripe of
+# its own, and pdngen kept only the first of each rail's group and one more
+# of VSS's, so that some bump pads covered no strap of their net's centre line.
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_gap -pitch $bump_pitch \
+  -offset [expr {$first_column - $m9_span / 2 - [[$block getDieArea] xMin] / double($dbu)}] -nets $m9_nets
 
 # Vias. Above M6 the default via arrays break the deck's cut spacing.
 add_pdn_connect -grid top -layers {M1 M2}
