@@ -78,8 +78,17 @@ set_max_delay -ignore_clock_latency 941.18 -from [get_clocks {core_clk axi_clk}]
 set_false_path -hold -from [get_clocks {core_clk axi_clk}] -to [get_clocks test_clk0]
 
 # tdr_rst_n clears the core-side copy of START asynchronously. It arrives
-# within the TDR budget, so its bound is that budget plus one core period.
-set_max_delay -ignore_clock_latency 2941.18 -from [get_ports tdr_rst_n] -to [get_clocks core_clk]
+# within the TDR budget, which counts from TCK's mean arrival at the TDR's
+# registers, so its bound is that arrival plus the budget plus one core
+# period. -ignore_clock_latency drops the clocks' latency but not the
+# reference pin's arrival inside the input delay: once the TDR's tree was
+# delayed to meet group 0's in shift, a bound of 2941.18 ps alone left the
+# wire 43 ps at the slow corner (clock tree of run top-8). With both of the
+# flow's corners loaded, the slow one's arrival is taken.
+if {[catch {mean_clock_arrival test_clk0} tck_arrival]} {
+  set tck_arrival [mean_clock_arrival test_clk0 slow]
+}
+set_max_delay -ignore_clock_latency [expr {$tck_arrival + 2941.18}] -from [get_ports tdr_rst_n] -to [get_clocks core_clk]
 
 # Asynchronous resets enter erft_reset_sync in their own domain. A bound of
 # one period of that domain keeps their wires short, and a zero input delay

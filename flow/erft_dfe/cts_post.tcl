@@ -284,7 +284,9 @@ proc tree_of_pin {pin} {
 # registers by the tiles: in run top-6 the fec_symbol registers saw 196 ps of
 # clock slew against 60 and stood 56 ps from the mean against 47. Sinks of a
 # leaf more than 50 um from its buffer get a BUFx8 of their own among them,
-# one for each 30 um square that holds some.
+# one for each 30 um square that holds some. The tree builder's dummy loads
+# (clkload*) don't count: in run top-7 they kept the leaf of fec_symbol[0] to
+# [11], 111 um from its buffer, whole, at 172 ps of slew.
 set split_count 0
 set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
@@ -298,6 +300,9 @@ foreach net [$block getNets] {
   set clusters [dict create]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
       continue
     }
     if {[[$iterm getMTerm] getName] ne "CLK"} {
@@ -399,6 +404,37 @@ global_connect
 # Each tree of the top gets its delay right after its mux or port, and each
 # tile at the end of its trunk, until the registers of both levels meet the
 # latest branch.
+# test_clk[0]'s own tree holds the TDR. In func its clock stands alone, but in
+# shift and capture the TDR's registers share test_clk[0] with group 0's, which
+# take it through the buffer chain and group 0's mux. Run top-7 put the TDR's
+# delay at the port, ahead of the chain too, and in shift at SS the TDR's
+# registers took the clock 715 ps ahead of the mean (port skew, against 250).
+# Its delay now goes after the chain's start, and it aims at the latest branch
+# plus the time by which test_clk[0] reaches group 0's mux after core_clk.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set group0_mux [$block findInst {g_group\[0\].u_clock_mux.mux}]
+set test_arrival ""
+set core_arrival ""
+foreach iterm [$group0_mux getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL"} {
+    continue
+  }
+  set pin [get_pins "[$group0_mux getName]/[[$iterm getMTerm] getName]"]
+  if {$net eq $spine_net} {
+    set core_arrival [clock_pin_arrival $pin slow]
+  } elseif {[$net getFirstOutput] ne "NULL" &&
+            [string match clock_port_test_clk0* [[[$net getFirstOutput] getInst] getName]]} {
+    set test_arrival [clock_pin_arrival $pin slow]
+  }
+}
+if {$test_arrival eq "" || $core_arrival eq ""} {
+  utl::error FLW 927 "No clock arrival at group 0's mux inputs (test $test_arrival, core $core_arrival)."
+}
+set test_lag [expr {$test_arrival - $core_arrival}]
+puts [format "test_clk\[0\] reaches group 0's mux %.1f ps after core_clk (slow)" $test_lag]
+
 set tree_branches {}
 set trees [dict create]
 foreach branch [clock_gate_branches] {
@@ -412,12 +448,13 @@ dict for {root pins} $trees {
   foreach iterm [$net getITerms] {
     set load_master [[[$iterm getInst] getMaster] getName]
     if {[$iterm isOutputSignal] || [string match clock_trunk* [[$iterm getInst] getName]] ||
-        [string match AO22* $load_master]} {
+        [string match clock_port_test_clk0* [[$iterm getInst] getName]] || [string match AO22* $load_master]} {
       continue
     }
     lappend loads $iterm
   }
-  lappend tree_branches [list $root $loads $pins 0]
+  set offset [expr {$net eq $test_clock_net ? -$test_lag : 0}]
+  lappend tree_branches [list $root $loads $pins $offset]
 }
 set ::clock_balance_prefix clock_tree_balance
 balance_clock_branches [concat $tree_branches $tile_branches] slow BUFx2_ASAP7_75t_L 8
