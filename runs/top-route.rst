@@ -242,13 +242,97 @@ aging check. These fail:
 Idle power, shift IR and flat timing in mbist had not finished when the
 session ended, so they have no result on the final netlists.
 
+Run top-7
+---------
+
+Run top-7 changed the grid and the clock tree against top-6's misses: M9 as
+2 um straps (runs/top-ir.rst), a chain of six BUFx12 from the ``test_clk[0]``
+port to the group 0 and AXI muxes, a BUFx8 for each cluster of a clock leaf's
+sinks more than 50 um from its buffer, ``test_mode`` freed for one
+repair_design, bracket-free clock names, ``scan_en`` bounded by its quiet
+interval, and the test-mode inputs of groups 1 to 3 counted from the tile
+clock pin plus the tile's insertion delay. The tree took 5 minutes, global
+routing and its repair 25 (no overflow; setup -22.3 ps by the flow's
+estimate at tile 7's ``sample_valid_in``, hold at its 20 ps margin), and
+detailed routing 53 minutes at 12 threads (28.5 GB at its peak):
+
+::
+
+   iteration    0       1      2      3    4   5 to 63
+   violations  26,661  6,054  5,055  182  10  1
+
+The one marker left is top-6's, the M4 spacing at the eye monitor's first
+SRAM.
+
+Sign-off of top-7
+~~~~~~~~~~~~~~~~~
+
+One whole ``signoff run signoff/erft_dfe.toml -j 8 --record`` (48 minutes)
+gave SIGNOFF FAIL with 18 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - lock, size, structure, design, equiv, placement, grid, bench,
+       coverage, corners, macros, gatesim, lvs, rtl, constrained,
+       exceptions, mutants, levels
+     - pass
+   * - parasitics, power, ir, drc, goals
+     - pass; each failed only on its pending row from top-6, which had
+       nothing left under it
+   * - crossings
+     - fail: the scan_out entry named top-6's last flops of the top's
+       chains, and stitching by location picked others (5 new crossings in
+       func and mbist)
+   * - sdc
+     - fail: ``input_delay`` in shift and capture on the 348 inputs of groups
+       1 to 3, read as [0.138, 2.235] ns (signoff/pending, a 'tool:' row)
+   * - slack
+     - setup func SS -16.8 ps (9 endpoints); hold func -13.8 / -11.0 /
+       -20.2 ps at SS / TT / FF; setup shift SS -39.1 ps; in shift the TDR's
+       paths into group 0: removal -735 ps, hold -762 ps, output hold at
+       ``tdr_tdo`` -517 ps (all at SS); capture and mbist pass
+   * - clocks
+     - output-register clock slew 171.7 ps at TT against 60 (49 pins), port
+       skew 55.0 ps at SS against 47.1, and 715 ps against 250 at the TDR's
+       registers in shift and capture
+   * - electrical
+     - data-pin slew after detailed routing, 13 pins, worst 583 ps against
+       320 (``u_adapt.g_total[0].term[57]``)
+   * - routing
+     - the one M4 marker
+
+Figures (runs/signoff.csv): setup -39.1 ps, hold -761.9 ps, cell area
+5,626.1 um2, wire 737,940 um, power 35.3 mW, 36,208 timed endpoints.
+
+The TDR's misses have one cause. The balancing after the tree delays each
+tree at its root, and test_clk[0]'s root is the port, whose net then fed the
+chain to group 0's mux as well: 34 BUFx2 (578 ps at SS) stood ahead of both,
+so in the test modes group 0's registers took the clock through the delay
+line, the chain, the mux and group 0's own delay, 1.42 ns at SS against the
+TDR's 0.70. The output registers' slew came from leaves whose only other
+load was the tree builder's dummy load, which the leaf split took for a
+non-register sink and skipped. The bump sources could not be rewritten from
+this grid (runs/top-ir.rst), so this sign-off read top-6's.
+
+The project's own checks (scripts/final_checks.sh): floorplans, SLVT,
+chains, the staggered shift, capture, ``scan_en`` timing and the tile's
+aging pass, and so does the shift IR at 1.25 times the 50% activity. These
+fail: aging at the top (3 of 10, the sign-off misses above seen aged), flat
+timing in every mode (func: farthest register 105.2 / 78.4 / 63.1 ps from the
+common mean at SS / TT / FF against 30; shift: hold -762 ps), and idle power,
+which stopped in its own script on ``get_pins -leaf``.
+
 Open
 ~~~~
 
-The fixes that these runs call for and that were not made: rename the clock
-nets that carry brackets from ``test_clk[0]`` after the tree, free
-``test_mode`` in the flow constraints (or buffer it by script), narrow the M9
-straps to 2 um or split them, give the output registers a shorter clock
-branch, and constrain the functional inputs in shift so that the tiles'
-sample inputs are not timed there against the wrong group.
-
+Top-6's list (bracketed clock names, ``test_mode`` unbuffered, 8 um M9
+straps, long output-register leaves, the test-mode inputs of groups 1 to 3)
+was worked in run top-7, and its sign-off shows the first four closed except
+the output leaves. For run top-8: the TDR's delay after the chain, aimed at
+group 0's arrival in the test modes; the leaf split past the dummy loads; the
+grid laid by one stripe command; the ``scan_out`` crossing entry by pattern.
+Slew and hold after detailed routing want the ECO stage (``make top-eco``),
+which has not run on the top.
