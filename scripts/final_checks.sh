@@ -45,6 +45,11 @@ step capture tests/scan/run_capture.py --level erft_dfe --chains build/scan/erft
 step scan_enable python3 scripts/scan_enable_timing.py --tile-netlist $tile/6_final.v --tile-spef $tile/6_final.spef \
     --top-netlist $top/6_final.v --top-spef $top/6_final.spef --out build/scan_enable/final
 
+# Test-mode input budgets of groups 1 to 3 against the tile's insertion delay,
+# where sign-off's sdc check reads the ideal edge (signoff/pending)
+step tile_insertion python3 scripts/check_tile_insertion.py
+step insertion_fault tests/timing/bad_insertion.sh
+
 # Parked clock branches aged by 10%, per level
 step aging_tile python3 scripts/clock_aging.py --netlist $tile/6_final.v --spef $tile/6_final.spef \
     --sdc constraints/erft_tile/func.sdc --out build/aging/erft_tile

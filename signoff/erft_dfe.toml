@@ -118,9 +118,9 @@ reason = "pass and fail enter the TDR only while the synchronized done is set, w
 
 [[crossing]]
 scheme = "other"
-from = ["g_tile[*].u_tile.scan_out", "u_axi_regs.ar_address[12]", "u_axi_regs.w_data[3]", "u_capture.capture_acknowledge", "u_capture.stage1_data", "u_capture.stage2_data", "u_eye_monitor.histogram_read_data[12]"]
+from = ["*"]
 to = ["scan_out"]
-reason = "the scan outputs carry data only in shift, where each chain's group clock launches and times them; in func they are unused and timed against TCK only for a bound"
+reason = "the scan outputs carry data only in shift, where each chain's group clock launches and times them; in func they are unused and timed against TCK only for a bound. Only a chain's last flop drives a scan_out, and which flop that is follows the stitching by location, so every source is named"
 
 [[crossing]]
 scheme = "other"

@@ -38,9 +38,10 @@ set_load 10 [all_outputs]
 # take the clock its insertion delay later, 138 ps at FF, 173 ps at TT and
 # 235 ps at SS in the tile-6 abstract (build/erft_tile/abstract/*.latency).
 # The least of these bounds the earliest change from below and the greatest
-# the latest arrival from above, so each bound errs to the safe side.
-set tile_insertion_min 138
-set tile_insertion_max 235
+# the latest arrival from above, each rounded outwards to whole ps, so each
+# bound errs to the safe side (scripts/check_tile_insertion.py checks them).
+set tile_insertion_min 137
+set tile_insertion_max 236
 proc group_input_delay {group max min ports} {
   global tile_insertion_min tile_insertion_max
   set reference [at_mean_arrival test_clk$group]

@@ -46,6 +46,22 @@ freeze"). Each figure below names the run that made it (runs/README.rst).
 Open work is listed in signoff/pending. Checks that this README claims were run
 are in runs/, with their report lines.
 
+One item there is sign-off's own ('tool:' rows under `sdc`). Its timer counts
+port budgets from the mean clock arrival at the top's registers and leaves
+hardened blocks out, so test_clk1 to test_clk3, which clock registers only
+inside the tiles, have no mean, and their inputs' budgets in shift and capture
+count from the clock's ideal edge. The specification counts budgets from the
+registers, here the tiles', which take the clock the tile's insertion delay
+after its pin; counted from the ideal edge, the sample inputs would need about
+700 ps of hold delay in shift on wires that have 566 ps of setup room in func.
+The SDCs count those inputs from the clock pin of the group's first tile plus
+the insertion delay, and `scripts/check_tile_insertion.py` stands in for the
+check: it holds the SDCs' insertion constants to the tile abstract's latency
+at every corner (bad-input test `tests/timing/bad_insertion.sh`, both in
+`scripts/final_checks.sh`). Sign-off reads the written delays,
+[0.137, 2.236] ns, as easier than [0, 2] and fails `sdc`, also in CI's early
+run, where the rows keep it open.
+
 ## Using it
 
 The tools are those installed on the project's machine: OpenROAD-flow-scripts
@@ -60,7 +76,7 @@ and is needed for the tests. Nothing else is installed.
 | `make top-final` | the top to GDS on the tile's abstract |
 | `make top-eco` | a setup and hold ECO on the routed top, finished as the eco variant (not used by run top-6) |
 | `make scan-tile`, `make scan-top` | chain tracing, the hand-off chain file and the staggered shift simulation |
-| `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, staggered shift and capture, `scan_en` timing, parked-branch aging, flat timing in every mode and corner, idle power, shift IR |
+| `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, staggered shift and capture, `scan_en` timing, the test-mode input budgets against the tile's insertion delay, parked-branch aging, flat timing in every mode and corner, idle power, shift IR |
 | `make top-ir` | the top's static IR analysis at floorplan, with estimated tile currents |
 | `make xcheck` | the four-state Icarus power-up run |
 | `python3 model/erft_model.py --self-test` | the reference model's own check |
