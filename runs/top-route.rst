@@ -323,7 +323,15 @@ aging pass, and so does the shift IR at 1.25 times the 50% activity. These
 fail: aging at the top (3 of 10, the sign-off misses above seen aged), flat
 timing in every mode (func: farthest register 105.2 / 78.4 / 63.1 ps from the
 common mean at SS / TT / FF against 30; shift: hold -762 ps), and idle power,
-which stopped in its own script on ``get_pins -leaf``.
+which stopped in its own script on ``get_pins -leaf``, an option that sta
+does not take. With that fixed, scripts/idle_power.py ran again on the same
+netlists and window VCDs (``--idle-vcd`` and the like):
+
+::
+
+   idle is 5.00% of full load, limit 15%
+   idle_noise is 6.14% of full load, limit 15%
+   SRAMs, from their Liberty and not counted: idle 14.919 mW, idle_noise 14.919 mW, workload 14.945 mW
 
 Open
 ~~~~

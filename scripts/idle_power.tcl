@@ -45,7 +45,7 @@ if {$::env(POWER_TOP_SPEF) ne "none"} {
       continue
     }
     set loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-    foreach load [get_pins -quiet -of_objects $net -leaf] {
+    foreach load [get_pins -quiet -of_objects $net] {
       if {[get_property $load direction] eq "input"} {
         incr loads
       }
