@@ -4,14 +4,16 @@ design = "designs/erft_dfe.json"
 patience = 4
 related_clocks = [["core_clk", "axi_clk"], ["test_clk0", "test_clk1", "test_clk2", "test_clk3"]]
 
+# layout: the flow's variant, or eco after make top-eco (-D layout=...)
 [vars]
 results = "build/erft_dfe/results/asap7/erft_dfe/base"
+layout = "build/erft_dfe/results/asap7/erft_dfe/base"
 tile = "build/erft_tile"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # Modes
 [[mode]]
