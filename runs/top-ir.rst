@@ -35,6 +35,10 @@ design-review finding R8.
      - 1.30% / 1.13%
      - 20.1% / 15.6%
      - 15.0% / 12.8%
+   * - 2.0 / 3 x 2 (run top-8)
+     - 0.79% / 1.07%
+     - 15.8% / 15.4%
+     - 11.3% / 12.3%
 
 M8 is at its widest at a 6 um pitch. An 8 um M9 strap keeps the tile pins
 under the top's 2.0% share, and 12 um gains little. The drop at the SRAMs and
@@ -54,3 +58,6 @@ grid as built: the tile pins stayed under 2.0%, at 1.30% on VDD, and the SRAM
 and row figures rose to 20.1% and 15.0%, with the same doubt as above. From
 run top-8 one stripe command lays all six straps of a column
 (flow/erft_dfe/pdn.tcl), which a trial of pdngen on top-7's floorplan kept.
+On run top-8's floorplan the tile pins read 0.79% and 1.07%, the lowest of
+the table, and each of the 28 VDD and 28 VSS bumps covers all three straps of
+its rail (scripts/bump_sources.py, 252 source points a net).
