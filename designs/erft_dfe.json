@@ -77,7 +77,8 @@
       "+test=reset_handshake",
       "+test=axi",
       "+test=mbist",
-      "+test=epochs"
+      "+test=epochs",
+      "+test=mbist_fault +sram_fault=1:90:77:1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -719,6 +719,135 @@ def edge_sets(rng, state, sets, words, candidates):
     return chosen, covered
 
 
+def threshold_places(coef):
+    """Samples on and one code below each threshold, with the faults they show.
+
+    A stuck bit moves a threshold down or up. A sample one code below it then
+    meets a lowered threshold, and a sample on it misses a raised one. For
+    each state the items are (k, lowest sample, highest sample, faults shown,
+    state after), one for each place that an 8-bit sample reaches, and one
+    for each decision that the state can take, which shows nothing and only
+    steers. Faults are bit masks with bit 2 * b + v for threshold bit b stuck
+    at v.
+    """
+    places = []
+    for s in range(model.STATES):
+        edges = [-128] + [model.threshold(coef, s, k) for k in range(3)] + [128]
+        items = []
+        for k in range(3):
+            value = edges[k + 1]
+            code = value & 0x1FF
+            lowered = raised = 0
+            for bit in range(9):
+                stuck = 1 - (code >> bit & 1)
+                if model.signed(code ^ 1 << bit, 9) < value:
+                    lowered |= 1 << (2 * bit + stuck)
+                else:
+                    raised |= 1 << (2 * bit + stuck)
+            for y, faults in ((value - 1, lowered), (value, raised)):
+                if -128 <= y <= 127:
+                    items.append((k, y, y, faults, model.decide(y, coef, s) << 2 | s >> 2))
+        for d in range(4):
+            if edges[d] < edges[d + 1]:
+                items.append((None, edges[d], edges[d + 1] - 1, 0, d << 2 | s >> 2))
+        places.append(items)
+    return places
+
+
+def threshold_sweep(rng, state, candidates=64, words_per_set=200):
+    """Coefficient sets and words that show every threshold fault of every
+    comparator of all eight tiles.
+
+    A comparator is one sample n of the word, one state and one k, so 2,304
+    of them, each with its own 9-bit threshold. A fault shows only where the
+    state before sample n is that state, so each word is planned backwards
+    over its 48 samples for the most faults not yet shown, and its end steers
+    towards what the next word can show. Each set is the best of random
+    candidates with ordered levels, and sets follow until every fault has
+    been shown. Returns the sets with their words and the state after the
+    last word.
+    """
+    shown = [[[0] * 3 for _ in range(model.STATES)] for _ in range(model.SAMPLES)]
+
+    def news(n, s, k, faults):
+        return bin(faults & ~shown[n][s][k]).count("1") if faults else 0
+
+    def planned(places, following):
+        """Best plan from each sample and state to the word's end, where
+        following[s] is what the next word can show from state s."""
+        value = following
+        plan = [None] * model.SAMPLES
+        for n in reversed(range(model.SAMPLES)):
+            plan[n] = []
+            earlier = []
+            for s in range(model.STATES):
+                options = [(news(n, s, item[0], item[3]) + value[item[4]], item) for item in places[s]]
+                top = max(gain for gain, _ in options)
+                plan[n].append(rng.choice([item for gain, item in options if gain == top]))
+                earlier.append(top)
+            value = earlier
+        return value, plan
+
+    chosen = []
+    idle_sets = 0
+    while idle_sets < 8:
+        best = None
+        for _ in range(candidates):
+            levels = tuple(sorted(rng.sample(range(-128, 128), 4)))
+            coef = model.Coefficients(rng.randrange(-128, 128), rng.randrange(-128, 128), levels)
+            places = threshold_places(coef)
+            gain = sum(news(n, s, item[0], item[3]) for n in range(model.SAMPLES)
+                       for s in range(model.STATES) for item in places[s])
+            if best is None or gain > best[0]:
+                best = (gain, coef, places)
+        gain, coef, places = best
+        if gain == 0:
+            break
+
+        cycles = []
+        while len(cycles) < words_per_set:
+            following, _ = planned(places, [0] * model.STATES)
+            value, plan = planned(places, following)
+            if value[state] == 0:
+                break
+            samples = []
+            for n in range(model.SAMPLES):
+                k, low, high, faults, after = plan[n][state]
+                if k is not None:
+                    shown[n][state][k] |= faults
+                samples.append(rng.randint(low, high))
+                state = after
+            cycles.append((True, samples))
+
+        # A set whose faults lie where its decisions can't steer shows nothing
+        if not cycles:
+            idle_sets += 1
+            continue
+        idle_sets = 0
+        chosen.append((coef, cycles))
+
+    return chosen, state
+
+
+def unshown_threshold_faults(sweep, state):
+    """Counts again, from the serial decisions of the sweep's words, the
+    comparator faults that no sample shows: a threshold bit stuck at 0 or 1
+    that leaves the decision of every sample on that comparator unchanged."""
+    shown = set()
+    for coef, cycles in sweep:
+        for _, samples in cycles:
+            for n, y in enumerate(samples):
+                for k in range(3):
+                    value = model.threshold(coef, state, k)
+                    for bit in range(9):
+                        for stuck in (0, 1):
+                            moved = model.signed((value & ~(1 << bit)) | stuck << bit, 9)
+                            if (y >= moved) != (y >= value):
+                                shown.add((n, state, k, bit, stuck))
+                state = model.decide(y, coef, state) << 2 | state >> 2
+    return model.SAMPLES * model.STATES * 3 * 18 - len(shown)
+
+
 def tile_sensitive(cycles, coef):
     """Share of valid words whose tile-0 decisions change with the start state."""
     words = [samples[:model.SAMPLES_PER_TILE] for valid, samples in cycles if valid]
@@ -878,6 +1007,18 @@ def epochs(rng, out):
     result = script.run(cycles)
     assert len(result.updates) == 1 and result.final_coef.h1 == -1
 
+    # Every tile's samples on and one code below the thresholds of the state
+    # before them, frozen, until each comparator has shown every stuck bit of
+    # its threshold
+    script.write(ctrl=0)
+    script.run([])
+    sweep, state = threshold_sweep(random.Random(707), script.state)
+    assert unshown_threshold_faults(sweep, script.state) == 0
+    for coef, cycles in sweep:
+        script.write(coef=coef)
+        script.run(cycles)
+    assert script.state == state
+
     assert len(script.images) == 3
     valid_words = sum(valid for valid, _ in script.cycles)
     assert valid_words == len(script.decisions)
@@ -893,7 +1034,7 @@ def epochs(rng, out):
     write_hex(out / "epochs_histogram.hex", 64,
               [model.pack(counts, 16) for image in script.images for counts in image],
               "per checked histogram, per bin: both banks' counters summed, decision k in [16k+15:16k]")
-    return script
+    return script, sweep
 
 
 def main():
@@ -910,7 +1051,7 @@ def main():
     idle(random.Random(303), out)
     noise_result, noise_cycles = idle_noise(random.Random(606), out)
     serial_check(random.Random(404), out, 64)
-    script = epochs(random.Random(505), out)
+    script, sweep = epochs(random.Random(505), out)
 
     print(f"workload: {len(result.decisions)} words, {len(result.updates)} updates, "
           f"final {result.final_coef}")
@@ -921,6 +1062,8 @@ def main():
           f"than {max(script.misses)}")
     print(f"idle_noise: {len(noise_result.decisions)} words, {noise_cycles} cycles of random samples "
           f"with ffe_valid low")
+    print(f"epochs, threshold sweep: {len(sweep)} sets, {sum(len(cycles) for _, cycles in sweep)} words, "
+          f"every stuck bit of all {model.SAMPLES * model.STATES * 3} comparators' thresholds shown")
     return 0
 
 

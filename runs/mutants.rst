@@ -10,14 +10,17 @@ Mutants
 -------
 
 ``--only mutants -j 4`` took 12 min 49 s and passed its bars, with six
-survivors. Each got a closer look and, where one was possible, a better test:
+survivors. A later draw (``build/sig_top_function/mutants/mutants.csv``) left
+four more survivors and one proved equivalent. Each got a closer look and,
+where one was possible, a better test:
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
      - Outcome
-   * - erft_threshold_builder.sv:75, bit 6 inverted in ``value < -128``
+   * - erft_threshold_builder.sv:75, bit 6 inverted in ``value < -128`` (also
+       mutant 30 of the later draw)
      - No test can catch it. For a 10-bit signed value the comparison depends
        on bits 9, 8 and 7 only, and a Yosys equivalence check of the module
        against the mutated copy proved every point equal.
@@ -25,16 +28,20 @@ survivors. Each got a closer look and, where one was possible, a better test:
      - Caught. The axi run writes every unmapped offset, ID and both windows
        with full and partial strobes, checks each response and reads every
        register back.
-   * - erft_eye_monitor.sv:161, ``request_seen`` inverted
-     - Not caught. It repeats the histogram read and changes only the latency
-       of a window read, which the interface does not bound. Listed as a
-       weakness of the bench.
-   * - erft_mbist.sv:61, ``write_enable`` stuck at 1
-     - Not caught. Reads become read-and-write of the expected value, which is
-       invisible with fault-free macro models. A scratch run with a stuck bit
-       in a 256x128 model showed the real BIST failing and the mutant
-       passing. The bench cannot supply a faulty macro, so the BIST's fault
-       detection is unchecked by the bench.
+   * - erft_slicer_bank.sv:35, bit 2 of tile 4's threshold for sample 0,
+       state 11, level 0 stuck at 0 (mutant 25)
+     - Caught by the epochs run, which now ends with a threshold sweep over
+       all eight tiles (below).
+   * - erft_eye_monitor.sv:161, ``request_seen`` inverted (mutant 98)
+     - Not caught. It changes only the latency of a histogram window read,
+       which doc/interface.rst does not bound.
+   * - erft_mbist.sv:62, ``write_enable`` stuck at 1 (mutant 101)
+     - Caught by the new mbist_fault run, which gives one macro model a stuck
+       bit (below).
+   * - erft_axi_regs.sv:288, ``histogram_request`` inverted in the hold path
+       of ``histogram_hit`` (mutant 110)
+     - Not caught. Every read that is not a window read also starts a
+       histogram read-out that no output uses.
    * - erft_axi_regs.sv:261, ``adapt_enable`` inverted
      - Caught: a COEF write while frozen, right after a refused window read,
        must answer OKAY and take effect (axi and mbist runs).
@@ -43,4 +50,191 @@ survivors. Each got a closer look and, where one was possible, a better test:
        tile per epoch stepping the other way (gaps run).
 
 Each caught mutant was applied to a copy of the RTL and the named run failed
-on it; the unmodified RTL passes all eight runs.
+on it. ``tests/bench/bad_mutants.sh`` repeats this for mutants 25 and 101 and
+runs all twelve runs of designs/erft_dfe.json on the unmodified RTL, which
+pass.
+
+Threshold sweep
+~~~~~~~~~~~~~~~
+
+The epochs run only put tile 0's samples on threshold edges, so a comparator
+of another tile that is a few codes off went unseen. Each tile compares
+sample n of the word with its own copy of the 48 thresholds, which gives
+2,304 comparators, and a stuck bit of a 9-bit threshold shows only when the
+state before sample n is the comparator's state and the sample lies between
+the true and the moved threshold. A sample one code below a threshold meets
+every lowered one, and a sample on it misses every raised one.
+
+``model/gen_vectors.py`` now appends seven frozen coefficient sets with 490
+words to the epochs vectors. Each word is planned backwards over its 48
+samples for the most faults not yet shown, steering the state with samples
+that show nothing where needed, and the sets follow until every threshold bit
+of every comparator has been shown stuck at 0 and at 1 (41,472 faults). The
+generator recounts this from the serial decisions of the words before it
+writes them::
+
+    epochs, threshold sweep: 7 sets, 490 words, every stuck bit of all 2304 comparators' thresholds shown
+
+With the old vectors the epochs run passed with mutant 25 applied. With the
+new ones it fails at the first sweep word that meets the comparator::
+
+    ERROR cycle 26366: word 5356 driven in cycle 26353: fec_symbol 26e6d4299321b521ee51edf7,
+    expected 26e6d42cc214b521ee51edf7; first at sample 24 (tile 4): expected 0, seen 1
+
+BIST fault run
+~~~~~~~~~~~~~~
+
+With ``write_enable`` stuck at 1, every read of March C- also writes the
+expected word and no compare is made, so the BIST passes whatever the macros
+hold. The SRAM models now take ``+sram_fault=M:ADDRESS:BIT:VALUE``, which
+sticks one bit of macro M (numbered as ``FAIL[4:0]`` numbers them) when that
+word is read. Each model finds its number in its instance name (``g_macro[m]``
+or ``g_bank[b]``), which the synthesized and final netlists keep. Without the
+plusarg the models behave as before.
+
+The mbist_fault run (``+test=mbist_fault +sram_fault=1:90:77:1``) starts the
+BIST through the TDR, expects ``00000001`` while it runs and then exactly
+``FAIL[1]`` with PASS low, and expects ``00000000`` after START is cleared.
+Without ``+sram_fault`` it fails. On the unmodified RTL::
+
+    NOTE BIST showed DONE and FAIL 00010 within 2930 core_clk cycles of the update, bit 77 of word 90 in macro 1 stuck at 1
+
+and with mutant 101 (the mbist run still passes with it)::
+
+    ERROR cycle 3249: BIST status 00000111 with a stuck bit in macro 1, expected running (00000001) or 00010011
+
+A stuck bit in histogram bank 1 (``+sram_fault=4:201:50:0``) gives ``FAIL``
+10000 on the RTL and is missed the same way by the mutant.
+
+Mutants 98 and 110
+~~~~~~~~~~~~~~~~~~
+
+Both were applied to a scratch copy with models that count their enables.
+Every run still passes, and the axi run shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (axi run)
+     - RTL
+     - Mutant 98
+     - Mutant 110
+   * - served histogram window read, ARVALID to RVALID
+     - 12 cycles
+     - 8 cycles
+     - 12 cycles
+   * - refused histogram window read, ARVALID to RVALID
+     - 8 cycles
+     - 10 cycles
+     - 8 cycles
+   * - cycles with bank 0 / bank 1 enabled
+     - 1,886 / 1,891
+     - 18,283 / 15,510
+     - 1,967 / 1,891
+
+Mutant 98 sees a read request in every cycle but the one after a real
+request, so the monitor reads the window address whenever it is idle and
+answers a served read early, with the right data, and a refused one a cycle
+late. Mutant 110 changes only reads of the macros that no output uses, which
+is the class that sign-off sets aside when its analysis finishes. Neither
+breaks a rule of doc/interface.rst, which gives no bound on a window read's
+latency and none on the macros' activity. Either of these sentences for its
+"Histogram" paragraph would give a test something to hold:
+
+- "A histogram window read that is refused answers within 8 core_clk cycles
+  of ARVALID." The axi run already times that read and would then check the
+  bound, which catches mutant 98. It fixes today's figure with no margin.
+- "Outside a BIST run, the histogram banks are enabled only to count a hit,
+  for a clear, and once for each histogram window read that is not refused."
+  This catches both mutants, but the bench sees only the ports, so the check
+  would have to sit in the SRAM models or in the idle power flow.
+
+Run times
+~~~~~~~~~
+
+Bench runs on the RTL, built with ``verilator --binary -j 2`` as the bench
+scripts do, wall time of each run on the shared machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - core_clk cycles before
+     - after
+     - seconds before
+     - after
+   * - workload
+     - 25,783
+     - 25,783
+     - 0.38
+     - 0.47
+   * - idle
+     - 2,277
+     - 2,277
+     - 0.05
+     - 0.05
+   * - idle_noise
+     - 2,277
+     - 2,277
+     - 0.05
+     - 0.07
+   * - gaps
+     - 6,815
+     - 6,815
+     - 0.25
+     - 0.32
+   * - reset_core
+     - 8,967
+     - 8,967
+     - 0.37
+     - 0.37
+   * - reset_axi
+     - 17,045
+     - 17,045
+     - 0.30
+     - 0.43
+   * - reset_all
+     - 7,539
+     - 7,539
+     - 0.22
+     - 0.40
+   * - reset_handshake
+     - 26,257
+     - 26,257
+     - 1.31
+     - 1.45
+   * - axi
+     - 40,867
+     - 40,867
+     - 0.66
+     - 0.69
+   * - mbist
+     - 29,655
+     - 29,655
+     - 0.54
+     - 0.57
+   * - epochs
+     - 29,727
+     - 30,959
+     - 0.68
+     - 0.61
+   * - mbist_fault
+     -
+     - 3,508
+     -
+     - 0.06
+   * - all
+     -
+     -
+     - 4.81
+     - 5.49
+
+Only epochs and the new run simulate more cycles, so the other changes in
+seconds are load on the machine. On the final netlist of run top-7 (built
+from ``build/sig_top7/gatesim/final/flat.sv`` with the new bench and models)
+all twelve runs pass from one random start in 11.6 s together. The mbist,
+epochs and both mbist_fault runs also pass there from all ones and a second
+random start (epochs 1.4 to 1.8 s, mbist_fault 0.2 s), and on the
+synthesized netlist the epochs and mbist_fault runs pass from all ones and
+three random starts.
+Sign-off's own gate, coverage and mutant checks were not run.

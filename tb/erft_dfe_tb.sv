@@ -2851,6 +2851,61 @@ module erft_dfe_tb;
     capture_and_check(47, 64);
   endtask
 
+  // MBIST with a stuck bit in one macro. The SRAM models and the bench both
+  // read +sram_fault=M:ADDRESS:BIT:VALUE, where M is the macro's FAIL bit.
+  task automatic run_mbist_fault();
+    string setting;
+    int macro = -1;
+    int address;
+    int position;
+    int value;
+    logic [7:0] expected;
+    logic [7:0] captured;
+    int unsigned start;
+    bit done = 1'b0;
+
+    if (!$value$plusargs("sram_fault=%s", setting)
+        || $sscanf(setting, "%d:%d:%d:%d", macro, address, position, value) != 4 || macro < 0 || macro > 4) begin
+      report_error("test=mbist_fault needs +sram_fault=M:ADDRESS:BIT:VALUE with M from 0 to 4");
+      return;
+    end
+    expected = {5'(1 << macro), 3'b011};
+
+    start_up(1'b1);
+    repeat (TDR_RESET_TCK_CYCLES + 1) @(posedge test_clk[0]);
+    @(negedge test_clk[0]);
+    tdr_rst_n = 1'b1;
+    tdr_wait(3);
+    tdr_expect(8'b0000_0000, "after the TDR reset");
+
+    // FAIL and PASS read 0 until DONE, whatever the engine has found
+    tdr_write_start(1'b1, 1'b1);
+    start = cycle;
+    wait_cycles(16);
+    tdr_expect(8'b0000_0001, "BIST running");
+    while (!done) begin
+      wait_cycles(400);
+      tdr_read(captured);
+      if (captured == expected) begin
+        done = 1'b1;
+        $display("NOTE BIST showed DONE and FAIL %b within %0d core_clk cycles of the update, bit %0d of word %0d in macro %0d stuck at %0d",
+                 captured[7:3], cycle - start, position, address, macro, value);
+      end else if (captured != 8'b0000_0001) begin
+        report_error($sformatf("BIST status %b with a stuck bit in macro %0d, expected running (00000001) or %b",
+                               captured, macro, expected));
+        done = 1'b1;
+      end else if (cycle - start > 8000) begin
+        report_error("BIST never set DONE");
+        done = 1'b1;
+      end
+    end
+
+    // Clearing START clears the result
+    tdr_write_start(1'b0, 1'b1);
+    wait_cycles(8);
+    tdr_expect(8'b0000_0000, "after START is cleared");
+  endtask
+
   task automatic capture_and_check(int tap, int stride);
     clear_histogram();
     arm_capture();
@@ -2925,6 +2980,7 @@ module erft_dfe_tb;
       "reset_handshake": run_reset_handshake();
       "axi": run_axi();
       "mbist": run_mbist();
+      "mbist_fault": run_mbist_fault();
       "epochs": run_epochs();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
