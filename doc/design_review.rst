@@ -151,9 +151,9 @@ the design as it stood, and the design was changed only where that failed.
        allowance: the review's example (core reset register to the AXI state
        register) had +8.4 ps of hold and -31.6 ps with 40 ps of skew, and
        the allowance cost 148 hold buffers. Sign-off ``slack`` on the top.
-     - fixed in the constraints; on the routed top (run top-6) capture
-       timing passes with the allowance, and func still misses setup and
-       hold elsewhere (runs/top-route.rst), open
+     - fixed in the constraints; on the routed top (run top-8) func still
+       misses setup by 48.0 ps and hold by 24.5 ps, and capture misses hold
+       on the TDR's paths (runs/top-route.rst), open
    * - S2
      - Idle lanes park the gated clock branches for years while the running
        ones toggle, and bias temperature instability then skews them apart
@@ -165,9 +165,10 @@ the design as it stood, and the design was changed only where that failed.
        review's example path is not one: the tile's incoming state register
        is on the running branch.
      - passes on the routed tile (10 of 10; running to parked hold +15.5 ps
-       aged against +20.7 ps fresh at FF, run tile-6, before its ECO); the
-       final top fails, running to parked hold -4.0 ps aged against +7.7 ps
-       fresh (run top-6), open
+       aged against +20.7 ps fresh at FF, run tile-6, before its ECO). On the
+       final top of run top-8 running to parked hold passes aged (+11.8 ps at
+       SS, +5.9 ps at FF), and the check fails on two misses that are there
+       fresh (setup -48.0 ps, hold -24.5 ps), open
    * - S3
      - Samples that change while ``ffe_valid`` is low (noise on an unused
        lane) reach the slicers through the ungated input register, so every
@@ -177,7 +178,8 @@ the design as it stood, and the design was changed only where that failed.
      - Bench run ``idle_noise`` and ``scripts/idle_power.py``, which now
        holds both idle runs to 15%.
      - fixed: 17.26% of full load before and 4.82% after (placed top with
-       the routed tile of runs tile-5 and tile-6, runs/interim-checks.rst)
+       the routed tile of runs tile-5 and tile-6, runs/interim-checks.rst),
+       6.15% on the final netlists of run top-8
    * - S4
      - READY is a register on axi_clk and sees the core reset one AXI edge
        late, so a handshake can complete while the core logic is already in
@@ -197,5 +199,5 @@ the design as it stood, and the design was changed only where that failed.
        (staggered load, aligned capture, staggered unload), each with
        ``tests/scan/bad_scan_enable.sh``.
      - passes on the routed tile (run tile-6), and the capture sequence
-       and the ``scan_en`` timing check pass on the final netlists of run
-       top-6
+       and the ``scan_en`` timing check pass on the final netlists of runs
+       top-6 to top-8

@@ -154,6 +154,26 @@ taps included.
      - 1 router marker, 28 M9.W.5
      - 5,867.7
      - 53.9%
+   * - top-7
+     - erft_dfe
+     - GDS, whole sign-off fails
+     - -39.1 shift, -16.8 func
+     - -86 (9 endpoints, func)
+     - -20.2 func, -762 shift (SS)
+     - 0
+     - 1 router marker
+     - 5,626.1
+     - not read
+   * - top-8
+     - erft_dfe
+     - GDS, whole sign-off open
+     - -48.0
+     - -1,335 (62 endpoints)
+     - -24.5 func, -136 shift
+     - 0
+     - 1 router marker
+     - 5,648.7
+     - 53.7%
 
 Records
 -------
@@ -168,3 +188,4 @@ Records
    clock-tree
    top-route
    interim-checks
+   final-checks

@@ -1,4 +1,4 @@
-Top level to GDS (runs top-2 to top-6)
+Top level to GDS (runs top-2 to top-8)
 ======================================
 
 The top went through scan stitching, the clock tree of runs/clock-tree.rst
@@ -9,7 +9,7 @@ first sign-off runs.
 
 .. image:: img/top-route.png
 
-The routed top of run top-6 (656.7 x 224.1 um), drawn by
+The routed top of run top-8 (656.7 x 224.1 um), drawn by
 flow/common/route_image.tcl without the supply nets. The SRAMs stand at the
 west end of the strip, the tiles along the south edge.
 
@@ -333,14 +333,132 @@ netlists and window VCDs (``--idle-vcd`` and the like):
    idle_noise is 6.14% of full load, limit 15%
    SRAMs, from their Liberty and not counted: idle 14.919 mW, idle_noise 14.919 mW, workload 14.945 mW
 
+Run top-8
+---------
+
+Run top-8 took top-7's fixes for the TDR's tree, the long leaves, the grid
+and the crossing entry (commits fc00bf7 to 01d83f6). Synthesis and placement
+came out as in top-7. The tree now reads:
+
+::
+
+   test_clk[0] reaches group 0's mux 160.5 ps after core_clk (slow)
+   Clock balance: test_clk[0]        42 buffers,  743.0 ps
+   Split 26 clusters off long leaves.
+
+The flow's hold repair after the tree took 8,627 buffers to its 20 ps margin.
+The TDR's later tree had left ``tdr_rst_n``'s bound into START's core-side
+synchronizer 43 ps of wire, and that path's recovery then kept the repair
+from buffering the removal path into the TDR's own reset synchronizer
+(-134.8 ps in a trial tree); the bound now counts from TCK's mean arrival
+(constraints/erft_dfe/func.sdc). Global routing had no overflow, and its
+repair (38 minutes) left setup -0.4 ps and hold +5.5 ps against its 30 and
+20 ps margins. Detailed routing took 69 minutes at 12 threads (28.6 GB):
+
+::
+
+   iteration    0       1      2      3    4  5  6 to 63
+   violations  27,166  6,178  5,058  230  3  2  1
+
+The marker left is the same M4 spacing at the eye monitor's first SRAM.
+
+ECO stage
+~~~~~~~~~
+
+``make top-eco`` ran flow/common/eco.tcl on the routed database for the
+first time at the top. Extraction read setup -48.0 ps and hold -12.0 ps at
+slow and hold -24.5 ps at fast, and the repair added 115 cells (60 slew
+buffers, 55 hold buffers, 64 resized) on 393 nets. Its incremental detailed
+route did not keep the other wires:
+
+::
+
+   ECO: 115 cells added, 393 nets to route again
+   Completing 30% with 914458 violations.
+   elapsed time = 00:05:50, memory = 27153.83 (MB).
+
+It was stopped there, and the sign-off below is of the flow's own layout.
+The same stage on the tile had to route every net again from new global
+routes (ECO_REROUTE_ALL); at the top that is a full detailed route, over an
+hour, which did not fit the session.
+
+Sign-off of top-8
+~~~~~~~~~~~~~~~~~
+
+One whole ``signoff run signoff/erft_dfe.toml -j 8 --record`` (53 minutes)
+gave SIGNOFF OPEN: 24 checks pass, and all that fails stands in
+signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - lock, size, design, structure, placement, crossings, grid, equiv,
+       bench, parasitics, macros, corners, gatesim, coverage, power, rtl,
+       lvs, constrained, exceptions, ir, mutants, drc, levels, goals
+     - pass (ir on the 252 source points a net of the regenerated bumps;
+       drc on 304 of 1,518 windows)
+   * - sdc
+     - open ('tool:' rows): ``input_delay`` in shift and capture on the 348
+       inputs of groups 1 to 3
+   * - slack
+     - setup func SS -48.0 ps (62 endpoints); hold func -12.0 / -5.7 /
+       -24.5 ps; in shift and capture removal -6 to -97 ps and hold -121 to
+       -160 ps on paths between the AXI registers, the TDR and its
+       synchronizers
+   * - clocks
+     - port skew 59.9 ps at SS against 47.1 at the output registers; clock
+       slew 115.6 ps at TT against 60 (24 pins)
+   * - electrical
+     - 13 data pins over the slew limit at SS, worst 638 ps; the 384
+       unbuffered ``ffe_sample`` ports
+   * - routing
+     - the one M4 marker
+
+.. list-table:: Top-7 against top-8 (sign-off, worst at any corner)
+   :header-rows: 1
+
+   * - Figure
+     - top-7
+     - top-8
+   * - removal in shift, TDR to START's synchronizer
+     - -735 ps
+     - -97 ps
+   * - hold in shift
+     - -762 ps
+     - -160 ps
+   * - output hold at ``tdr_tdo`` in shift
+     - -517 ps
+     - passes
+   * - port skew at the TDR's registers in shift
+     - 715 ps (limit 250)
+     - passes
+   * - clock slew at TT
+     - 171.7 ps (49 pins)
+     - 115.6 ps (24 pins)
+   * - setup func SS
+     - -16.8 ps (9 endpoints)
+     - -48.0 ps (62 endpoints)
+   * - hold func FF
+     - -20.2 ps (32 endpoints)
+     - -24.5 ps (44 endpoints)
+
+Figures (runs/signoff.csv): setup -48.0 ps, hold -159.8 ps, cell area
+5,648.7 um2, wire 737,684 um, power 35.3 mW, 36,208 timed endpoints. The
+func setup misses are the adaptation's sums of tile 7's statistics, 62
+endpoints that the flow's repair left 0.4 ps short of its margin at global
+route and that lost some 30 ps in detailed routing.
+
+The project's checks on top-8's finals (scripts/final_checks.sh) are in
+runs/final-checks.rst.
+
 Open
 ~~~~
 
-Top-6's list (bracketed clock names, ``test_mode`` unbuffered, 8 um M9
-straps, long output-register leaves, the test-mode inputs of groups 1 to 3)
-was worked in run top-7, and its sign-off shows the first four closed except
-the output leaves. For run top-8: the TDR's delay after the chain, aimed at
-group 0's arrival in the test modes; the leaf split past the dummy loads; the
-grid laid by one stripe command; the ``scan_out`` crossing entry by pattern.
-Slew and hold after detailed routing want the ECO stage (``make top-eco``),
-which has not run on the top.
+For the next run: the ECO stage with every net routed again from new global
+routes, which clears the data-pin slew and the last func setup and hold
+misses if it routes as the flow did; shift and capture hold and removal into
+and out of the TDR, which the flow never times (a second flow SDC in test
+mode would let its repair see them); the output registers' skew and the
+remaining long clock leaves; and the M4 marker at the eye monitor's SRAM.

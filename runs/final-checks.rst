@@ -1,0 +1,59 @@
+Project checks on the final netlists (run top-8)
+================================================
+
+``scripts/final_checks.sh`` ran on run top-8's final top and run tile-6's
+final tile (after its ECO): 12 checks passed and 5 failed. Each check's log
+was under build/final_checks/, and the lines below are copied from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan of both levels
+     - pass: top utilization 53.7% (target 53% +- 1), strip 16.1%, channels
+       8.53 um, 3,631 scan flops of the top on 10 chains
+   * - SLVT
+     - pass: 0.57% of the macro's 343,477 cells (top 1.32%, tile 0.45%)
+   * - chains
+     - pass: 90 chains of 363 to 374 flops, 2.94% apart
+   * - staggered shift, capture
+     - pass: ``SCAN PASS: 90 chains, 90 passed, 0 failed, 1124 cycles``;
+       capture with ``scan_en`` inside its quiet interval, 90 of 90
+   * - ``scan_en`` timing
+     - pass at slow and fast
+   * - test-mode input budgets against the tile's insertion delay
+     - pass, and its bad-input test catches all four faults
+   * - aging, tile
+     - pass, 10 of 10
+   * - aging, top
+     - fail, 2 of 10: setup running to parked -48.0 ps at slow and hold
+       parked to running -24.5 ps at fast, both there fresh too; running to
+       parked hold passes aged (+11.8 ps at slow, +5.9 ps at fast)
+   * - flat timing, func
+     - fail: setup -47.9 ps at SS; hold -12.0 / -5.7 / -24.5 ps; farthest
+       register 106.5 / 79.9 / 64.7 ps from the common mean against 30
+       (``u_eye_monitor.read_bin[1]``)
+   * - flat timing, shift and capture
+     - fail: hold -131.7 to -159.8 ps; in shift the farthest register is
+       171.2 ps from the common mean (``u_axi_regs.histogram_request``)
+   * - flat timing, mbist
+     - fail: as func
+   * - idle power
+     - pass: ``idle is 5.01% of full load``, ``idle_noise is 6.15% of full
+       load``, limit 15% (typical corner, SRAMs left out at 14.9 mW)
+   * - shift IR at 1.25 times the 50% activity
+     - pass: VDD worst 3.64 mV (0.52%), VSS 3.70 mV (0.53%) from the bumps
+       to a tile's cells, limit 3%
+
+The shift IR run had no chain simulation to read, so every scan flop toggles
+with probability 0.5 a 5 ns cycle, times 1.25, and the logic takes the
+propagated activity.
+
+The misses of flat timing and of the top's aging are sign-off's own slack
+and skew misses of the same layout (runs/top-route.rst), seen across both
+levels. The farthest registers named above sit on the eye monitor's branch
+in func and on the AXI registers' tree in shift, which takes test_clk[0]
+through the AXI mux. The balancing after the tree evens out the mean of each
+clock-gate branch, not its leaves, which is the likely cause in func; the
+paths were not traced further in this run.
