@@ -58,6 +58,7 @@
   "bench": {
     "top": "erft_dfe_tb",
     "files": [
+      "tb/erft_model_counters_pkg.sv",
       "tb/erft_reference_pkg.sv",
       "tb/erft_dfe_tb.sv"
     ],

@@ -274,7 +274,10 @@ back in the next. Consecutive samples that hit one bin land in different banks,
 and every hit is counted exactly once. The count of a bin and decision is the
 sum of its two banks' counters. Which bank takes a given hit is free, and
 each bank saturates on its own, so a sum above 65535 is exact only while
-neither bank has saturated.
+neither bank has saturated. Outside a memory test a bank is enabled only in
+the 256 cycles of a clear, in the read and the write-back of each hit that
+it takes, and in one cycle for each histogram window read of it that is not
+refused.
 
 Memory BIST
 -----------

@@ -33,15 +33,16 @@ where one was possible, a better test:
      - Caught by the epochs run, which now ends with a threshold sweep over
        all eight tiles (below).
    * - erft_eye_monitor.sv:161, ``request_seen`` inverted (mutant 98)
-     - Not caught. It changes only the latency of a histogram window read,
-       which doc/interface.rst does not bound.
+     - Caught by the axi and workload runs, which now check the histogram
+       banks' enable cycles against the bench's clears, hits and window
+       reads (below).
    * - erft_mbist.sv:62, ``write_enable`` stuck at 1 (mutant 101)
      - Caught by the new mbist_fault run, which gives one macro model a stuck
        bit (below).
    * - erft_axi_regs.sv:288, ``histogram_request`` inverted in the hold path
        of ``histogram_hit`` (mutant 110)
-     - Not caught. Every read that is not a window read also starts a
-       histogram read-out that no output uses.
+     - Caught the same way by the axi and workload runs: every read that is
+       neither a capture nor a window read also reads a bank (below).
    * - erft_axi_regs.sv:261, ``adapt_enable`` inverted
      - Caught: a COEF write while frozen, right after a refused window read,
        must answer OKAY and take effect (axi and mbist runs).
@@ -50,9 +51,14 @@ where one was possible, a better test:
        tile per epoch stepping the other way (gaps run).
 
 Each caught mutant was applied to a copy of the RTL and the named run failed
-on it. ``tests/bench/bad_mutants.sh`` repeats this for mutants 25 and 101 and
-runs all twelve runs of designs/erft_dfe.json on the unmodified RTL, which
-pass.
+on it. ``tests/bench/bad_mutants.sh`` repeats this for mutants 25, 101, 98
+and 110 and runs all twelve runs of designs/erft_dfe.json on the unmodified
+RTL, which pass.
+
+With the enable check in the bench, ``signoff run signoff/erft_dfe.toml
+--only lock,design,bench,coverage,mutants -j 6`` passed all five checks
+(mutants in 592 s), and mutant 30, the equivalent one above, is the only
+survivor left.
 
 Threshold sweep
 ~~~~~~~~~~~~~~~
@@ -109,45 +115,82 @@ A stuck bit in histogram bank 1 (``+sram_fault=4:201:50:0``) gives ``FAIL``
 Mutants 98 and 110
 ~~~~~~~~~~~~~~~~~~
 
-Both were applied to a scratch copy with models that count their enables.
-Every run still passes, and the axi run shows:
+Mutant 98 sees a read request in every cycle but the one after a real
+request, so the monitor reads the window address whenever it is idle and
+answers a served read early, with the right data, and a refused one later
+(ARVALID to RVALID in the axi run: 8 and 10 core_clk cycles, against 12 and
+8 on the RTL). Mutant 110 toggles ``histogram_request`` on every read that
+is neither a capture nor a histogram window read, which starts a read-out of
+the bank that address bit 11 names and that no output uses. Neither changes
+an output that doc/interface.rst bounds, so the specification's "Eye
+monitor" paragraph now says when a bank may be enabled: outside a memory
+test, only for the 256 cycles of a clear, the read and the write-back of
+each hit it takes, and one cycle of each window read of it that is not
+refused.
+
+The bench holds that rule without names inside the DUT. The fakeram_256x64
+model counts its chip-enable cycles into ``tb/erft_model_counters_pkg.sv``,
+by the bank number in its ``g_bank[b]``, which the netlists keep. The axi and
+workload runs take the counts after their resets and, after each read-back
+of the histogram, expect 256 x clears + 2 x hits + served window reads for
+each bank:
+
+- clears: writes of ``CLEAR`` answered OKAY;
+- served window reads: reads of the bank's window answered OKAY (a refused
+  one answers SLVERR and reads no bank);
+- hits: the sum of the bank's counters as read back, added up over the
+  clears. Which bank takes a hit is free, so only the read-back splits the
+  hits. It reads every bin that should hold a count and checks the two banks'
+  sum against the bench's hits, so a hit in an unread bin would show as an
+  extra enable, not hide one. No counter saturates in these runs (a counter
+  that reads 65535 fails the check), and the hits dropped during the axi run's clear
+  are neither counted nor enable a bank.
+
+A memory test (a TDR write of START) ends the check for the run. Both
+mutants were applied to scratch copies of the RTL (``build/bench_helper/``),
+and each fails both runs at their first check. Bank enables, expected /
+seen, seed 1:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (axi run)
+   * - Run, point
      - RTL
      - Mutant 98
      - Mutant 110
-   * - served histogram window read, ARVALID to RVALID
-     - 12 cycles
-     - 8 cycles
-     - 12 cycles
-   * - refused histogram window read, ARVALID to RVALID
-     - 8 cycles
-     - 10 cycles
-     - 8 cycles
-   * - cycles with bank 0 / bank 1 enabled
-     - 1,886 / 1,891
-     - 18,283 / 15,510
-     - 1,967 / 1,891
+   * - axi, first check (1 clear), bank 0 / bank 1
+     - equal at all 7 checks
+     - 430 / 9,323 and 437 / 6,668
+     - 440 / 519 and 433 / 437
+   * - axi, run's end (3 clears), bank 0
+     - 1,886 / 1,886
+     - 1,882 / 18,283
+     - 1,886 / 1,967
+   * - axi, run's end, bank 1
+     - 1,891 / 1,891
+     - 1,885 / 15,510
+     - 1,891 / 1,895
+   * - workload, its one check (1 clear, 768 hits and 512 window reads a
+       bank), bank 0 / bank 1
+     - 2,304 / 2,304 and 2,304 / 2,304
+     - 2,304 / 11,185 and 2,304 / 11,197
+     - 2,304 / 2,309 and 2,304 / 2,304
 
-Mutant 98 sees a read request in every cycle but the one after a real
-request, so the monitor reads the window address whenever it is idle and
-answers a served read early, with the right data, and a refused one a cycle
-late. Mutant 110 changes only reads of the macros that no output uses, which
-is the class that sign-off sets aside when its analysis finishes. Neither
-breaks a rule of doc/interface.rst, which gives no bound on a window read's
-latency and none on the macros' activity. Either of these sentences for its
-"Histogram" paragraph would give a test something to hold:
+On the RTL the axi run's 1,886 cycles of bank 0 are 3 x 256 clear cycles,
+2 x 184 hits and 750 served window reads. Under mutant 98 the run draws
+different random traffic once the read latency moves, hence 1,882 expected.
+The four extra cycles of bank 1 under mutant 110 come from reads of
+unmapped addresses with bit 11 set, which the axi run makes at 0x0FFC,
+0x4FFC, 0x7FFC and 0xFFFC. The earlier table gave 1,891 for that bank; the
+copy here inverts only the hold input of the mux that Yosys builds for line
+288 (``histogram_hit ? !histogram_request : histogram_request``, under
+``capture_hit``), which unmapped reads also pass. The bench's failure line
+on the axi run reads::
 
-- "A histogram window read that is refused answers within 8 core_clk cycles
-  of ARVALID." The axi run already times that read and would then check the
-  bound, which catches mutant 98. It fixes today's figure with no margin.
-- "Outside a BIST run, the histogram banks are enabled only to count a hit,
-  for a clear, and once for each histogram window read that is not refused."
-  This catches both mutants, but the bench sees only the ports, so the check
-  would have to sit in the SRAM models or in the idle power flow.
+    ERROR cycle 16625: histogram bank 0 enabled in 519 cycles, expected 440 from 1 clear, 55 hits and 74 served window reads
+
+The axi and workload runs also pass on the RTL from seeds 2 to 6, the
+counts equal.
 
 Run times
 ~~~~~~~~~

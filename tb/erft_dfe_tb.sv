@@ -4,6 +4,7 @@ module erft_dfe_tb;
   timeprecision 1ps;
 
   import erft_reference_pkg::*;
+  import erft_model_counters_pkg::bank_enables;
 
   // Register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -283,6 +284,20 @@ module erft_dfe_tb;
   int late_ready = 0;
   int last_bin = -1;
   int unsigned last_bin_edge = 0;
+
+  // Histogram bank enables as the SRAM models count them, against the count
+  // the bench makes from what it did at the ports (specification, "Eye
+  // monitor"): 256 cycles for each clear, two for each hit that lands in the
+  // bank and one for each served window read of it. A run turns the check on
+  // after its resets; a memory test turns it off.
+  bit enable_checking = 1'b0;
+  bit enable_failed[2] = '{1'b0, 1'b0};
+  int unsigned enable_start[2] = '{0, 0};
+  int unsigned clears_issued = 0;
+  int unsigned window_reads_served[2] = '{0, 0};
+  int unsigned hits_before_clear[2] = '{0, 0};
+  int unsigned hits_read_back[2] = '{0, 0};
+  int unsigned enable_checks = 0;
 
   function automatic void clear_hist_expected();
     for (int b = 0; b < BINS; b++) begin
@@ -881,6 +896,7 @@ module erft_dfe_tb;
     end
     result.done_cycle = cycle;
     coef_write_answered(result);
+    bank_write_answered(address, data, strobe, result.response);
     drive_slot();
     s_axi_bready = 1'b0;
   endtask
@@ -935,6 +951,7 @@ module erft_dfe_tb;
       axi_timeout(result, $sformatf("read of %h waiting for RVALID", address));
     end
     result.done_cycle = cycle;
+    bank_read_answered(address, result.response);
     drive_slot();
     s_axi_rready = 1'b0;
   endtask
@@ -985,6 +1002,8 @@ module erft_dfe_tb;
       axi_timeout(write_result, "read and write together");
     end
     coef_write_answered(write_result);
+    bank_write_answered(address, data, 4'hF, write_result.response);
+    bank_read_answered(address, read_result.response);
   endtask
 
   localparam int AXI_WRITE = 0;
@@ -1305,6 +1324,8 @@ module erft_dfe_tb;
     logic [31:0] bank_data[2];
     int unsigned seen;
     int unsigned expected;
+    int unsigned read_hits[2] = '{0, 0};
+    bit saturated = 1'b0;
     bit counted;
     for (int bin = 0; bin < BINS; bin++) begin
       counted = 1'b0;
@@ -1320,6 +1341,10 @@ module erft_dfe_tb;
           end
         end
         for (int k = 0; k < 2; k++) begin
+          for (int bank = 0; bank < 2; bank++) begin
+            read_hits[bank] += bank_data[bank][16*k +: 16];
+            if (&bank_data[bank][16*k +: 16]) saturated = 1'b1;
+          end
           seen = bank_data[0][16*k +: 16] + bank_data[1][16*k +: 16];
           expected = hist_expected[bin][2*half + k];
           if (seen != expected) begin
@@ -1330,7 +1355,77 @@ module erft_dfe_tb;
         end
       end
     end
+    hits_read_back = read_hits;
+    if (saturated && enable_checking) begin
+      report_error("a histogram counter saturated, so its bank's hits and enables can't be checked");
+      enable_checking = 1'b0;
+    end
+    check_bank_enables();
   endtask
+
+  // The check of the bank enables. Which bank takes a hit is free, so the
+  // hits of a bank are the sum of its counters as read back: check_histogram
+  // reads every bin that should hold a count and checks that its two banks
+  // add up to the hits the bench made, and a hit outside those bins would
+  // enable its bank beyond the count expected. A hit dropped during a clear
+  // is neither counted nor enables its bank. The check runs just after a
+  // read-back, with no hit since, and a saturated counter fails it.
+  function automatic void start_enable_check();
+    enable_start = bank_enables;
+    enable_checking = 1'b1;
+  endfunction
+
+  function automatic int unsigned bank_hits(int bank);
+    return hits_before_clear[bank] + hits_read_back[bank];
+  endfunction
+
+  function automatic int unsigned bank_enables_expected(int bank);
+    return CLEAR_CYCLES * clears_issued + 2 * bank_hits(bank) + window_reads_served[bank];
+  endfunction
+
+  function automatic string enable_terms(int bank);
+    string clears = $sformatf("%0d clears", clears_issued);
+    if (clears_issued == 1) clears = "1 clear";
+    return $sformatf("%s, %0d hits and %0d served window reads", clears, bank_hits(bank), window_reads_served[bank]);
+  endfunction
+
+  function automatic void check_bank_enables();
+    int unsigned seen;
+    if (!enable_checking) return;
+    enable_checks++;
+    for (int bank = 0; bank < 2; bank++) begin
+      seen = bank_enables[bank] - enable_start[bank];
+      if (!enable_failed[bank] && seen != bank_enables_expected(bank)) begin
+        report_error($sformatf("histogram bank %0d enabled in %0d cycles, expected %0d from %s",
+                               bank, seen, bank_enables_expected(bank), enable_terms(bank)));
+        enable_failed[bank] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void report_bank_enables();
+    if (!enable_checking) return;
+    for (int bank = 0; bank < 2; bank++) begin
+      $display("NOTE histogram bank %0d enabled in %0d cycles by the run's end, expected %0d from %s at the last of %0d checks",
+               bank, bank_enables[bank] - enable_start[bank], bank_enables_expected(bank), enable_terms(bank),
+               enable_checks);
+    end
+  endfunction
+
+  // A clear zeroes the counts, so the hits read back so far are kept apart
+  function automatic void bank_write_answered(logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
+                                              logic [1:0] response);
+    if ({address[15:2], 2'b00} != ADDR_HISTOGRAM || strobe != 4'hF || !data[0] || response != OKAY) return;
+    clears_issued++;
+    for (int bank = 0; bank < 2; bank++) begin
+      hits_before_clear[bank] += hits_read_back[bank];
+      hits_read_back[bank] = 0;
+    end
+  endfunction
+
+  function automatic void bank_read_answered(logic [15:0] address, logic [1:0] response);
+    if (address[15:12] == 4'h8 && response == OKAY) window_reads_served[address[11]]++;
+  endfunction
 
   // Test data register: strobes after the falling edge of TCK, tdo sampled just before the rising one
   int tdr_delay = -1;
@@ -1459,6 +1554,11 @@ module erft_dfe_tb;
 
   task automatic tdr_write_start(bit start, bit with_select);
     logic [7:0] captured;
+    if (start && with_select && enable_checking) begin
+      $display("NOTE a memory test takes the macros: bank enables no longer checked");
+      report_bank_enables();
+      enable_checking = 1'b0;
+    end
     tdr_call(TDR_WRITE | (int'(start) << 2) | (int'(with_select) << 3), captured);
   endtask
 
@@ -1567,6 +1667,7 @@ module erft_dfe_tb;
     cycles = config_vectors[0];
     words = config_vectors[1];
     start_up(1'b0);
+    start_enable_check();
     read_expect(ADDR_ID, ID_VALUE, OKAY);
 
     clear_histogram();
@@ -2388,6 +2489,7 @@ module erft_dfe_tb;
     logic [15:0] address;
 
     start_up(1'b0);
+    start_enable_check();
 
     // Reset values, and address bits [1:0] ignored
     read_expect(ADDR_ID, ID_VALUE, OKAY);
@@ -2986,6 +3088,7 @@ module erft_dfe_tb;
     endcase
 
     drain();
+    report_bank_enables();
     $display("NOTE test=%s checked %0d words and %0d AXI accesses in %0d core_clk cycles",
              test_name, words_seen, axi_tickets, cycle);
     if (core_reset_serial > 0) begin

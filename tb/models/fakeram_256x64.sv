@@ -18,6 +18,7 @@ module fakeram_256x64 (
   logic [7:0]  fault_address = '0;
   logic [63:0] fault_mask = '0;
   logic [63:0] fault_value = '0;
+  int          bank = -1;
 
   initial begin
     string setting;
@@ -33,7 +34,8 @@ module fakeram_256x64 (
     for (int c = 0; c + 7 < name.len(); c++) begin
       if (name.substr(c, c + 6) == "g_bank[") begin
         digit = name.substr(c + 7, c + 7);
-        own = 3 + digit.atoi();
+        bank = digit.atoi();
+        own = 3 + bank;
       end
     end
     if ($value$plusargs("sram_fault=%s", setting)) begin
@@ -50,6 +52,12 @@ module fakeram_256x64 (
         end
       end
     end
+  end
+
+  // Chip-enable cycles of the bank, which the bench checks against the
+  // clears, hits and window reads it made
+  always @(posedge clk) begin
+    if (ce_in && bank >= 0 && bank < 2) erft_model_counters_pkg::bank_enables[bank]++;
   end
 
   // Read before write, output held while idle

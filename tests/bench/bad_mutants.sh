@@ -1,9 +1,12 @@
 #!/bin/bash
 # Mutants of sign-off's mutant check that the bench's runs must catch: a
 # threshold bit of one of tile 4's comparators stuck at 0 (mutant 25, epochs
-# run) and the BIST's write enable stuck at 1 (mutant 101, mbist_fault run).
-# Every run of designs/erft_dfe.json must pass on the RTL. The work folder
-# may be given as $1.
+# run), the BIST's write enable stuck at 1 (mutant 101, mbist_fault run), and
+# two that only enable the histogram banks in extra cycles: request_seen
+# inverted in the eye monitor (mutant 98) and histogram_request inverted in
+# the hold path of histogram_hit (mutant 110), both caught by the axi and
+# workload runs' count of bank enables. Every run of designs/erft_dfe.json
+# must pass on the RTL. The work folder may be given as $1.
 set -u
 cd "$(dirname "$0")/../.."
 work=$(realpath -m "${1:-build/bench_mutants/bad_mutants}")
@@ -27,7 +30,7 @@ for entry in json.load(open('$design'))['bench']['plusargs']:
 # The RTL with the modules of folder $1 in place of their rtl/ copies
 sources() {
     local folder=$1 file
-    echo $cells tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+    echo $cells tb/erft_model_counters_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
     for file in $rtl_files; do
         if [ -f "$folder/$(basename $file)" ]; then echo "$folder/$(basename $file)"; else echo "$file"; fi
     done
@@ -113,10 +116,10 @@ done
 # A run that names no faulty macro can't check the BIST
 expect_failure good "+test=mbist_fault" "no +sram_fault given" "needs \+sram_fault"
 
-# Both mutants in one build, each acting only with its +mutant=N
+# The mutants in one build, each acting only with its +mutant=N
 mutants=$work/mutants
 mkdir -p $mutants
-cp rtl/erft_slicer_bank.sv rtl/erft_mbist.sv $mutants/
+cp rtl/erft_slicer_bank.sv rtl/erft_mbist.sv rtl/erft_eye_monitor.sv rtl/erft_axi_regs.sv $mutants/
 python3 -c "$replace_py
 replace('erft_slicer_bank.sv', '''  logic [SAMPLES_PER_TILE*SAMPLE_MAP_WIDTH-1:0] slice;
 ''', '''  logic [SAMPLES_PER_TILE*SAMPLE_MAP_WIDTH-1:0] slice;
@@ -144,10 +147,33 @@ replace('erft_mbist.sv', '''  assign owner = start;
 
   assign write_enable = write_enable_register || mutant_101;
 ''')
+replace('erft_eye_monitor.sv', '''  logic        idle;
+''', '''  logic        idle;
+  bit          mutant_98 = 1'b0;
+
+  initial mutant_98 = \$test\$plusargs(\"mutant=98\");
+''')
+replace('erft_eye_monitor.sv', '''    request_seen <= histogram_request;
+''', '''    request_seen <= histogram_request ^ mutant_98;
+''')
+replace('erft_axi_regs.sv', '''  logic        histogram_hit;
+''', '''  logic        histogram_hit;
+  bit          mutant_110 = 1'b0;
+
+  initial mutant_110 = \$test\$plusargs(\"mutant=110\");
+''')
+replace('erft_axi_regs.sv', '''            s_axi_rdata <= '0;
+            if (capture_hit) begin
+''', '''            s_axi_rdata <= '0;
+            if (mutant_110 && !capture_hit) histogram_request <= !histogram_request;
+            if (capture_hit) begin
+''')
 " $mutants || { echo "could not make the mutants"; exit 1; }
 build mutants $mutants
 expect_pass mutants "+test=epochs"
 expect_pass mutants "+test=mbist_fault +sram_fault=1:90:77:1"
+expect_pass mutants "+test=axi"
+expect_pass mutants "+test=workload"
 
 # 25: threshold bit 2 of tile 4's comparator for sample 0, state 11, level 0
 # stuck at 0
@@ -162,4 +188,18 @@ expect_failure mutants "+test=mbist_fault +sram_fault=1:90:77:1 +mutant=101" "BI
 expect_pass good "+test=mbist_fault +sram_fault=4:201:50:0"
 expect_failure mutants "+test=mbist_fault +sram_fault=4:201:50:0 +mutant=101" "BIST write enable stuck at 1" \
     "BIST status 00000111"
+
+# 98: the eye monitor sees a window read request in nearly every cycle, so it
+# reads the window address in the banks whenever it is idle
+for run in axi workload; do
+    expect_failure mutants "+test=$run +mutant=98" "request_seen inverted" \
+        "histogram bank [01] enabled in [0-9]+ cycles, expected"
+done
+
+# 110: every read that is neither a capture nor a histogram window read also
+# starts a histogram read-out, which reads a bank once
+for run in axi workload; do
+    expect_failure mutants "+test=$run +mutant=110" "histogram_request inverted in the hold path of histogram_hit" \
+        "histogram bank 0 enabled in [0-9]+ cycles, expected"
+done
 exit $status
