@@ -215,3 +215,16 @@ of the monitor select's bound, the coefficient update strobe stuck at 1, the
 valid term of the decision enable stuck at 1, and the threshold builder's
 partial update stuck at 1). The mutants check passes, and no better test was
 written for them in this run.
+
+Rebuild of tile-6
+-----------------
+
+The tile was built again from commit 2d069f7 on a new machine, with an empty
+build folder (``make tile-eco tile-abstract``, 8 threads, 1 h 58 min from
+synthesis to the last abstract view). The whole sign-off run of the eco
+variant (``signoff run signoff/erft_tile.toml -j 4``, 18 minutes) ended
+``SIGNOFF PASS erft_tile: 27 passed``, and its ``record`` check found every
+figure of runs/signoff.csv again: setup +51.153 ps at SS, hold +10.928 ps at
+FF, 4,608.4 um2 of cells, 155,330 um of wire and 1.987 mW. The abstract's
+mean clock arrivals are 235.1, 173.2 and 138.0 ps at SS, TT and FF, as in
+tile-6.
