@@ -367,8 +367,10 @@ Floorplan
 ---------
 
 The tiles stand in one row along the south edge in index order from west to
-east, each under its 48 sample bits. The strip above them holds the top's logic
-and the SRAMs, and the decisions leave on the north edge.
+east, each under its 48 sample bits. Three rows under the tiles, below their
+halo, hold the sample ports' buffers, each under the tile pin that it drives.
+The strip above the tiles holds the top's logic and the SRAMs, and the
+decisions leave on the north edge.
 
 .. list-table::
    :header-rows: 1

@@ -39,6 +39,10 @@ design-review finding R8.
      - 0.79% / 1.07%
      - 15.8% / 15.4%
      - 11.3% / 12.3%
+   * - 2.0 / 3 x 2 (run top-9, with the sample band)
+     - 0.71% / 0.85%
+     - 10.3% / 12.9%
+     - 5.8% / 7.4%
 
 M8 is at its widest at a 6 um pitch. An 8 um M9 strap keeps the tile pins
 under the top's 2.0% share, and 12 um gains little. The drop at the SRAMs and

@@ -13,6 +13,7 @@ UTILIZATION_TOLERANCE = 1.0
 TILE_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
 CHANNEL_MAX_UM = 10.0
+SAMPLE_BAND_MAX_UM = 4.0
 CHAIN_MAX = 400
 CHAINS = {"erft_tile": 10, "erft_dfe": 10}
 TOP_LAYER = {"erft_tile": "M6", "erft_dfe": "M7"}
@@ -160,7 +161,10 @@ if level == "erft_dfe":
     check(len(tiles) == 8, f"{len(tiles)} tiles")
     check(len(srams) == 5, f"{len(srams)} SRAMs")
     for inst in tiles:
-        check(inst.getBBox().yMin() == core.yMin(), f"{inst.getName()} on the core's south edge")
+        band = (inst.getBBox().yMin() - core.yMin()) / units
+        check(0 <= band <= SAMPLE_BAND_MAX_UM,
+              f"{inst.getName()} on the core's south edge, above a sample band of {band:.2f} um")
+    check(len({inst.getBBox().yMin() for inst in tiles}) == 1, "tiles in one row")
     for west_tile, east_tile in zip(tiles, tiles[1:]):
         channel = (east_tile.getBBox().xMin() - west_tile.getBBox().xMax()) / units
         check(0 <= channel <= CHANNEL_MAX_UM,

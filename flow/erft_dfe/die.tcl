@@ -75,7 +75,12 @@ lassign [master_size erft_tile] tile_width tile_height
 # utilization down to the 53% that the channels at their limit could not.
 set pin_band 22.0
 set strip_height [snap_up [expr {$sram_height + 2 * $halo + $pin_band + $track_grid}] $row_height]
-set core_height [snap_up [expr {$tile_height + $strip_height}] $row_height]
+
+# Sample band
+# Under the tile row, three rows below the tiles' halo hold the buffers of
+# the ffe_sample ports, each right under the tile pin that it drives.
+set sample_band [snap_up [expr {$halo + 3 * $row_height}] $row_height]
+set core_height [snap_up [expr {$sample_band + $tile_height + $strip_height}] $row_height]
 
 # Channel width for the target utilization, with the taps that the rows will get
 set tap_area [expr {0.108 * $row_height}]
@@ -84,7 +89,7 @@ set channel_rows [expr {round($tile_height / $row_height)}]
 set channel 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
   set core_width [expr {8 * $tile_width + 7 * $channel}]
-  set taps [expr {$strip_rows * ($core_width / (2 * $tap_distance) + 10) + $channel_rows * 7 * 2}]
+  set taps [expr {($strip_rows + 3) * ($core_width / (2 * $tap_distance) + 10) + $channel_rows * 7 * 2}]
   set fixed_area [expr {$macro_area + $cell_area + $taps * $tap_area}]
   set channel [expr {($fixed_area / $target_utilization / $core_height - 8 * $tile_width) / 7}]
 }
@@ -108,10 +113,11 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set ::env(TILE_STEP) [format "%.3f" $tile_step]
 set ::env(STRIP_HEIGHT) [format "%.3f" $strip_height]
+set ::env(SAMPLE_BAND) [format "%.3f" $sample_band]
 
 puts [format "Tile %.3f x %.3f um, channel %.3f um, tile step %.3f um" \
   $tile_width $tile_height $channel $tile_step]
-puts [format "Core %.3f x %.3f um (strip %.3f um), die %.3f x %.3f um" \
-  $core_width $core_height $strip_height $die_width $die_height]
+puts [format "Core %.3f x %.3f um (strip %.3f um, sample band %.3f um), die %.3f x %.3f um" \
+  $core_width $core_height $strip_height $sample_band $die_width $die_height]
 puts [format "Cells %.1f um2, macros %.1f um2, taps about %.1f um2, utilization %.1f%%" \
   $cell_area $macro_area [expr {$taps * $tap_area}] [expr {100 * $utilization}]]

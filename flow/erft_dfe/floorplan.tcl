@@ -52,12 +52,13 @@ foreach inst [$block getInsts] {
 }
 set tiles [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
 
+set tile_bottom [expr {$core_bottom + $::env(SAMPLE_BAND)}]
 foreach inst $tiles {
   set x [expr {$core_left + [lsearch $tiles $inst] * $tile_step}]
-  place_fixed $inst $x $core_bottom R0
+  place_fixed $inst $x $tile_bottom R0
 }
 set tile_width [width_of [lindex $tiles 0]]
-set tile_top [expr {$core_bottom + [height_of [lindex $tiles 0]]}]
+set tile_top [expr {$tile_bottom + [height_of [lindex $tiles 0]]}]
 
 # SRAMs at the west end of the strip, in facing pairs that share a channel.
 # The 84 um macros stand alone, and the two 42 um ones are stacked as one column.
@@ -220,7 +221,7 @@ foreach inst $tiles {
       continue
     }
     set box [$iterm getBBox]
-    if {[$box yMin] > [dbu [expr {$core_bottom + 1.0}]]} {
+    if {[$box yMin] > [dbu [expr {$tile_bottom + 1.0}]]} {
       continue
     }
     foreach bterm [$net getBTerms] {

@@ -2,26 +2,6 @@
 
 set block [ord::get_db_block]
 
-# A sample port meets only its tile's pin right above it, with no row in
-# between, so its net is left as it is. Other ports that reach a single
-# tile pin (the tiles' scan inputs) cross the strip and are buffered.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || ![llength [$net getITerms]] ||
-      ![string match ffe_sample* [$bterm getName]]} {
-    continue
-  }
-  set tile_only 1
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne "erft_tile"} {
-      set tile_only 0
-    }
-  }
-  if {$tile_only && [llength [$net getITerms]] == 1} {
-    set_dont_touch [get_nets [$net getName]]
-  }
-}
-
 # The flow skips inputs under case analysis, but test_mode and scan_en switch
 # in the test modes, so they get their buffer here. dont_touch keeps it
 # through the buffer removal ahead of timing-driven placement, and the
@@ -57,11 +37,17 @@ foreach inst [$block getInsts] {
 if {[llength $muxes] != 5} {
   utl::error FLW 930 "Found [llength $muxes] clock muxes, expected 5."
 }
+# The row must hold all five with a micron to spare at each end, since
+# with 7.2 um channels the channel's own rows are too short for them
+# (DPL-0033, a mux over the tap cell at a row end).
+set mux_span [expr {5 * ([[[lindex $muxes 0] getMaster] getWidth] + [[[lindex [$block getRows] 0] getSite] getWidth])}]
+set spare [expr {[$block getDbUnitsPerMicron] + $mux_span / 2}]
 set chosen ""
 foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
   set box [$row getBBox]
-  if {$row_y >= $tile_top + 4 * [[$row getSite] getHeight] && [$box xMin] < $spine_x && [$box xMax] > $spine_x &&
+  if {$row_y >= $tile_top + 4 * [[$row getSite] getHeight] &&
+      [$box xMin] < $spine_x - $spare && [$box xMax] > $spine_x + $spare &&
       ($chosen eq "" || $row_y < [lindex [$chosen getOrigin] 1])} {
     set chosen $row
   }
@@ -74,6 +60,20 @@ set site_width [[$chosen getSite] getWidth]
 set mux_width [[[lindex $muxes 0] getMaster] getWidth]
 set mux_x [expr {$spine_x - 5 * ($mux_width + $site_width) / 2}]
 set mux_x [expr {$row_x + (($mux_x - $row_x) / $site_width) * $site_width}]
+
+# Clear of the row's tap cells, which are fixed already
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match TAPCELL* [[$inst getMaster] getName]] &&
+        [$box yMin] == $mux_y && [$box xMax] > $mux_x && [$box xMin] < $mux_x + $mux_span} {
+      set mux_x [expr {$row_x + int(ceil(([$box xMax] - $row_x) / double($site_width))) * $site_width}]
+      set moved 1
+    }
+  }
+}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $muxes] {
   $inst setOrient [$chosen getOrient]
   $inst setLocation $mux_x $mux_y

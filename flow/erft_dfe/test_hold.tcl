@@ -1,0 +1,48 @@
+# Hold and removal repair in one test mode (TEST_MODE) after the clock tree
+#
+# The flow repairs against func only, so paths that exist only in shift or
+# capture (scan links, the TDR and its synchronizers) were never repaired:
+# run top-8 missed hold by up to 160 ps and removal by up to 97 ps there at
+# sign-off. Each mode gets a session of its own, since one SDC read over
+# another adds to it, and the mode's own setup is kept by the repair. func
+# setup is left to the flow's repair at global routing.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set mode $::env(TEST_MODE)
+set results $::env(RESULTS_DIR)
+read_db $results/$::env(TEST_HOLD_FROM)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_DIR)/$mode.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc report_slack {label} {
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s %s: setup %.1f ps, hold %.1f ps" $::mode $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+report_slack before
+
+# Hold repair with the HB delay cells
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -max_buffer_percent 10 -verbose
+global_connect
+
+set result [catch {detailed_placement} message]
+if {$result != 0} {
+  error "Detailed placement after the $mode hold repair failed: $message"
+}
+check_placement -verbose
+estimate_parasitics -placement
+report_slack after
+report_checks -path_delay min -group_path_count 5 -digits 1
+
+write_db $results/$::env(TEST_HOLD_TO)
