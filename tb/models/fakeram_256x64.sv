@@ -1,5 +1,7 @@
 // Simulation model of the 256 x 64 SRAM macro
-module fakeram_256x64 (
+module fakeram_256x64
+  import erft_model_counters_pkg::bank_enables;
+(
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
   input  logic        we_in,
@@ -57,7 +59,9 @@ module fakeram_256x64 (
   // Chip-enable cycles of the bank, which the bench checks against the
   // clears, hits and window reads it made
   always @(posedge clk) begin
-    if (ce_in && bank >= 0 && bank < 2) erft_model_counters_pkg::bank_enables[bank]++;
+    if (ce_in && bank >= 0 && bank < 2) begin
+      bank_enables[bank] = bank_enables[bank] + 1;
+    end
   end
 
   // Read before write, output held while idle

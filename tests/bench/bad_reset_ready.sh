@@ -12,7 +12,7 @@ status=0
 
 sources() {
     local folder=$1
-    echo $cells tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+    echo $cells tb/erft_model_counters_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
         rtl/erft_pkg.sv rtl/erft_map_compose.sv rtl/erft_clock_gate.sv rtl/erft_threshold_builder.sv \
         rtl/erft_slicer_bank.sv rtl/erft_tile_prefix.sv rtl/erft_final_select.sv rtl/erft_lms.sv rtl/erft_tile.sv \
         rtl/erft_clock_mux.sv rtl/erft_sync.sv rtl/erft_reset_sync.sv rtl/erft_sram_256x128.sv \

@@ -147,7 +147,7 @@ def main():
     cell_models(cells, "testbench")
     sources = [os.path.join(HERE, "scan_capture_tb.sv"), cells] + netlists
     if level == "erft_dfe":
-        sources += ["tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv"]
+        sources += ["tb/erft_model_counters_pkg.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv"]
     defines = [f'-DCHAIN_TABLE="{os.path.abspath(paths["chains.mem"])}"',
                f'-DPROBE_TABLE="{os.path.abspath(paths["probes.mem"])}"',
                f'-DPROBE_ASSIGNS="{os.path.abspath(paths["probes.vh"])}"',

@@ -238,7 +238,7 @@ def main():
     cell_models(cells, arguments.flop_models)
     sources = ["tests/scan/scan_shift_tb.sv", cells] + netlists
     if level == "erft_dfe":
-        sources += ["tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv"]
+        sources += ["tb/erft_model_counters_pkg.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv"]
     defines = [f'-DCHAIN_TABLE="{os.path.abspath(table)}"', f"-DSCAN_CHAINS={CHAINS[level]}"]
     defines += ["-DTOP_LEVEL"] if level == "erft_dfe" else []
     plusargs = [f"+seed={arguments.seed}", f"+random={1 if arguments.random else 0}",

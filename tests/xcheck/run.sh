@@ -87,7 +87,7 @@ start=$(date +%s)
 # because Icarus would then simulate something other than the RTL.
 timeout "$compile_limit" iverilog -g2012 -s xcheck_tb -o "$work/xcheck.vvp" \
   tests/xcheck/xcheck_tb.sv "${design_files[@]}" \
-  tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+  tb/erft_model_counters_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
   "${cell_libraries[@]}" > "$work/compile.log" 2>&1
 status=$?
 grep -v "^$cell_dir/" "$work/compile.log" > "$work/compile_design.log"
