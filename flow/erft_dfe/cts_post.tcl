@@ -215,7 +215,11 @@ if {[llength $mux_inputs] != 2} {
 buffer_chain $test_clock_net $mux_inputs clock_port_test_clk0 BUFx12_ASAP7_75t_L 80
 
 # SRAM clocks
-# Each SRAM takes the nearest leaf net of its own clock's register tree.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# net that feeds the nearest leaf buffer of its clock's register tree, so
+# that it takes the clock in step with that leaf. Hung on the leaf itself in
+# run top-8, the SRAM pins loaded their leaves to 230 to 254 ps of slew at SS,
+# and the 24 registers on those leaves missed the clock slew limit.
 set leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -229,6 +233,7 @@ foreach net [$block getNets] {
     }
   }
 }
+set sram_buffers 0
 foreach entry $::macro_clocks {
   lassign $entry name root
   set inst [$block findInst $name]
@@ -250,9 +255,21 @@ foreach entry $::macro_clocks {
   if {$best eq ""} {
     utl::error FLW 921 "No leaf of the $root tree for SRAM $name."
   }
-  [$inst findITerm clk] connect [lindex $best 0]
-  puts [format "SRAM %s clocked from %s, %.1f um away" $name [[lindex $best 0] getName] \
-    [expr {[lindex $best 1] / 1000.0}]]
+  set leaf_buffer [[[lindex $best 0] getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set sram_master [$leaf_buffer getMaster]
+  set buffer_name sram_clock_buffer_[incr sram_buffers]
+  set buffer [odb::dbInst_create $block $sram_master $buffer_name]
+  set buffer_x [free_spot $x $y [$sram_master getWidth]]
+  $buffer setLocation [expr {$buffer_x - [$sram_master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set sram_net [odb::dbNet_create $block ${buffer_name}_net]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  [$inst findITerm clk] connect $sram_net
+  puts [format "SRAM %s clocked by %s from %s, beside leaf %s %.1f um away" $name $buffer_name [$feed getName] \
+    [[lindex $best 0] getName] [expr {[lindex $best 1] / 1000.0}]]
 }
 
 # The net right after a tree's mux or port, through buffers and gates
