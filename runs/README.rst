@@ -175,6 +175,37 @@ taps included.
      - 5,648.7
      - 53.7%
 
+   * - tile-6 rebuilt
+     - erft_tile
+     - GDS after its ECO, whole sign-off run passes
+     - +51.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,608.4
+     - 58.8%
+   * - top-9
+     - erft_dfe
+     - global routing
+     - -65.1 (flow)
+     - not read
+     - +20.0 (flow)
+     - 0
+     - not run
+     - 5,009.6 placed
+     - 53.1% placed
+   * - top-9b
+     - erft_dfe
+     - global routing
+     - -79.7 (flow)
+     - not read
+     - +20.0 (flow)
+     - 0
+     - not run
+     - 5,009.6 placed
+     - 53.1% placed
+
 Records
 -------
 

@@ -462,3 +462,128 @@ misses if it routes as the flow did; shift and capture hold and removal into
 and out of the TDR, which the flow never times (a second flow SDC in test
 mode would let its repair see them); the output registers' skew and the
 remaining long clock leaves; and the M4 marker at the eye monitor's SRAM.
+
+Run top-9 (to global routing)
+-----------------------------
+
+Run top-9 took three causes found in top-8's sign-off into the flow and was
+built from an empty build folder on a new machine, together with the tile
+(runs/tile-route.rst, "Rebuild of tile-6"). There was time for global
+routing only, so nothing below has been routed in detail or signed off.
+
+- The 384 ``ffe_sample`` ports had no buffer, since the tiles stood on the
+  core's edge with no row under them. A band of three rows below the tiles'
+  halo now holds the flow's port buffers (flow/erft_dfe/die.tcl and
+  floorplan.tcl). In the placed database every sample port drives one
+  BUFx2 in the band, at most 0.14 um from its pin in x. The band costs
+  2.97 um of core height, so the channels shrank to 7.24 um at the 53%
+  target, and the clock muxes moved to the first full row above the tiles'
+  halo, clear of tap cells (flow/erft_dfe/ports.tcl), after detailed
+  placement failed on a mux over a tap cell at the end of a channel row.
+- The flow repaired hold in func only. After the tree, a session for each
+  test mode now repairs hold and removal against that mode's SDC
+  (flow/erft_dfe/test_hold.tcl).
+- In a second build from the same placement (top-9b), each SRAM has a clock
+  buffer of its own beside its pin (flow/erft_dfe/cts_post.tcl). In top-9
+  the SRAMs hung on their nearest leaves, as in top-8.
+
+Placement gave 53.1% over the core and 14.9% over the strip, with 5,009.6
+um2 of cells in 48,894 instances. The flow's placed timing in func, with
+ideal clocks, read -40.6 ps of setup at SS on the adaptation's ``nonzero``
+registers and -11.0 ps of hold at FF.
+
+After the tree:
+
+::
+
+   shift before fast: setup 668.2 ps, hold -207.8 ps
+   [INFO RSZ-0046] Found 415 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1695 hold buffers.
+   shift after fast: setup 668.2 ps, hold 20.1 ps
+   capture before fast: setup 1840.5 ps, hold 20.1 ps
+
+The shift misses were scan links into the AXI registers and the TDR's
+synchronizers. In top-9b the shift repair started from -313.5 ps and also
+ended at +20.1 ps.
+
+Register and SRAM clock pins by slew at SS after the tree (placement
+estimate, a scratch report of pin slews):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - top-9
+     - top-9b
+   * - over 60 ps
+     - 36
+     - 12
+   * - over 80 ps
+     - 15
+     - 1
+   * - worst
+     - 254.5 ps (capture SRAM 2)
+     - 146.4 ps (``u_capture.stage2_data[286]``)
+
+In top-9 the SRAM pins read 230 to 254 ps and the ten registers on their
+two leaves 106 to 113 ps. The one pin left over 80 ps in top-9b is on a
+capture leaf whose 13 sinks span 78 x 41 um.
+
+Global routing, with the flow's repair against its 30 ps setup and 20 ps
+hold margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-8
+     - top-9
+     - top-9b
+   * - overflow
+     - 0
+     - 0
+     - 0
+   * - wire (um)
+     - not read
+     - 807,823
+     - 803,401
+   * - setup after repair, SS
+     - -0.4 ps
+     - -65.1 ps (8 endpoints)
+     - -79.7 ps (21 endpoints)
+   * - hold repair, FF
+     - +5.5 ps
+     - 1,012 endpoints from -109.5 ps, 1,919 buffers, +20.0 ps
+     - 1,248 endpoints from -70.7 ps, 3,233 buffers, +20.0 ps
+
+Both new setup misses end at tile 7's ``sample_valid_in``. The flow's
+report of that path in top-9 gives the cause:
+
+::
+
+   Startpoint: ffe_valid (input port clocked by core_clk)
+   Endpoint: g_tile[7].u_tile (rising edge-triggered flip-flop clocked by core_clk)
+                         819.0  819.0   clock network delay (propagated)
+                         375.0 1194.0 v input external delay
+                               1497.9   data arrival time
+                         521.9 1463.1   clock network delay (propagated)
+                               1435.1 ^ g_tile[7].u_tile/clk (erft_tile)
+                                -41.0   slack (VIOLATED)
+
+``ffe_valid``'s budget counts from the top's mean clock arrival, 819.0 ps,
+while tile 7's registers take the clock its 235 ps insertion delay after
+its pin, at about 757 ps. The tiles' registers run some 60 ps ahead of the
+top's here, which is the flat-timing spread of signoff/pending, and the
+304 ps through four buffers to tile 7, about 290 um east of the port, fill
+the rest of the budget. That report was read on the stage's saved database
+and shows -41.0 ps, where the setup repair's last line showed -65.1 ps; the
+hold repair and the incremental routes came in between, and the difference
+was not traced. In
+top-9b the hold repair met the SRAMs' ``wd_in`` pins and the AXI read data
+among its endpoints and needed 1,314 buffers more than top-9.
+
+Not run: detailed routing, the ECO, GDS, sign-off and the project's final
+checks on top-9 or top-9b. For the next run: balance the tiles' registers
+to the top's mean at global routing, where the tree's wires are known;
+find why top-9b needs more hold buffers around the SRAMs; then route top-9b
+and sign it off.

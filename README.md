@@ -25,6 +25,13 @@ RTL was frozen at commit ea7f29c and changed since for two design review cases
 only (doc/specification.rst, "RTL freeze"). Each figure below names the run
 that made it (runs/README.rst).
 
+The top's flow has changed since top-8, and the change has been taken only
+through global routing (run top-9, runs/top-route.rst). A band of three rows
+under the tiles holds a buffer for every sample port, the test modes get a
+hold repair of their own after the clock tree, and each SRAM gets a clock
+buffer of its own. None of this has been routed in detail or signed off yet,
+so the top's figures below are still top-8's.
+
 ## Targets and measured results
 
 | Target | Required | Measured | Run |
