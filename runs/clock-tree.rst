@@ -34,7 +34,10 @@ top's own registers. After it, flow/erft_dfe/cts_post.tcl:
    inputs of the three muxes whose tiles were off the tree (75 delay
    buffers), and those buffers are removed.
 2. hangs each SRAM clock pin on the nearest leaf of the core_clk register
-   tree.
+   tree. Since run top-9b each SRAM has a buffer of its own beside its pin
+   instead, fed from the net that drives that leaf's buffer, because the
+   SRAM pins had loaded their leaves past the clock slew limit
+   (runs/top-route.rst, "Run top-9").
 3. balances the gated branches inside each of the top's trees, as in the
    tile.
 4. builds a trunk of six BUFx12 from each tile's group mux to its clock pin,
