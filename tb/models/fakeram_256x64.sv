@@ -1,7 +1,5 @@
 // Simulation model of the 256 x 64 SRAM macro
-module fakeram_256x64
-  import erft_model_counters_pkg::bank_enables;
-(
+module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
   input  logic        we_in,
@@ -9,6 +7,8 @@ module fakeram_256x64
   input  logic        clk,
   input  logic        ce_in
 );
+
+  import erft_model_counters_pkg::bank_enables;
 
   logic [63:0] memory [256];
 
