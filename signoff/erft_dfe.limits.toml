@@ -88,3 +88,10 @@ min = 48
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: eight tiles at their largest outline (9,500 um2),
+# five SRAMs (5,618 um2) and 5,650 um2 of the top's own cells, at 52%
+# utilization over the core, the low end of 53% +- 1, with 1 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 170000

@@ -21,3 +21,9 @@ ir_drop_pct = 0.4
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 4,608 um2 of routed cells at 51% utilization, the low
+# end of 52% +- 1, in a 2:3 core with 1 um margins for the pins
+[[goal]]
+figure = "die_area_um2"
+max = 9500
