@@ -31,12 +31,12 @@ TILE_FLOORPLAN_STAMP := $(call tile_stamp,floorplan, \
   flow/erft_tile/config.mk flow/erft_tile/floorplan.tcl flow/erft_tile/pdn.tcl \
   flow/common/scan_swap.tcl flow/common/check_flow.tcl)
 TILE_PLACE_STAMP := $(call tile_stamp,place, \
-  flow/erft_tile/config.mk flow/erft_tile/pins.tcl flow/erft_tile/place.tcl flow/common/scan_stitch.tcl \
+  flow/erft_tile/config.mk flow/erft_tile/pins.tcl flow/erft_tile/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl \
   flow/common/check_flow.tcl)
 TILE_TIMING_STAMP := $(call tile_stamp,timing, \
   flow/erft_tile/report_place.tcl constraints/erft_tile/func.sdc)
 TILE_CTS_STAMP := $(call tile_stamp,cts, \
-  flow/erft_tile/config.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/clock_balance.tcl \
+  flow/erft_tile/config.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/clock_balance.tcl flow/common/scan_stitch.tcl \
   constraints/erft_tile/flow.sdc)
 TILE_GRT_STAMP := $(call tile_stamp,grt,flow/erft_tile/config.mk)
 TILE_ROUTE_STAMP := $(call tile_stamp,route,flow/erft_tile/config.mk)
@@ -101,13 +101,15 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(TILE_FINAL_STAMP)
 # variant. Run tile-6 left a scan-enable branch of 85 SE pins at 386 ps of
 # slew against 320, which the flow's repair had estimated below the limit.
 # The flow's run target pipes its log through tee, so the rule checks for the
-# database itself.
+# database itself. The hold margin of 6 ps is the largest difference by which
+# flat timing across the levels reads hold inside a tile worse than the tile
+# alone; the routed database's own parasitics leave no other difference.
 .PHONY: tile-eco
 tile-eco: $(TILE_ECO_RESULTS)/6_final.gds
 
 $(TILE_ECO_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/5_route.odb $(TILE_ECO_STAMP)
 	rm -f $@
-	ECO_RESULTS=$(TILE_ECO_RESULTS) ECO_HOLD_MARGIN=5 ECO_DESIGN=1 ECO_SETUP=0 ECO_REROUTE_ALL=1 \
+	ECO_RESULTS=$(TILE_ECO_RESULTS) ECO_HOLD_MARGIN=6 ECO_DESIGN=1 ECO_SETUP=0 ECO_REROUTE_ALL=1 \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 

@@ -32,6 +32,9 @@ TILES = package_constant("TILES")
 
 # Stage flops of erft_sync and erft_reset_sync, named like
 # u_tdr.u_done_sync.stages[0]$_DFF_PN0_ once flattened
+# Spare flops of flow/common/spares.tcl, kept off the chains for a later
+# metal-only change
+SPARE_FLOP = re.compile(r"^spare_\d+_\d+_\d+$")
 SYNC_STAGE = re.compile(r"^(?P<sync>(?:.*[./])?\w*sync)\.stages\[(?P<stage>\d+)\]")
 
 
@@ -537,6 +540,7 @@ def check_off_chain(design, owner, failures):
     """Scan flops left off every chain, and which non-scan flops the level holds."""
     asynchronous = []
     synchronizers = []
+    spares = []
     missing = []
     for instance, kind in enumerate(design.kind):
         name = design.names[instance]
@@ -547,11 +551,13 @@ def check_off_chain(design, owner, failures):
                 asynchronous.append(name)
             elif SYNC_STAGE.match(name):
                 synchronizers.append(name)
+            elif SPARE_FLOP.match(name):
+                spares.append(name)
             else:
                 failures.add(f"{name} ({design.cell[instance]}) is neither a scan flop, an asynchronous flop nor a synchronizer stage")
     if missing:
         failures.add(f"{len(missing)} scan flops on no chain, first {', '.join(missing[:5])}")
-    return asynchronous, synchronizers
+    return asynchronous, synchronizers, spares
 
 
 def check_synchronizers(design, chains, failures):
@@ -660,9 +666,9 @@ def trace_level(design, level, failures):
                               "in_parity": in_parity, "out_parity": found[0][3] % 2})
 
     print(f"{level}: {len(chains)} chains traced, {sum(chain['link_cells'] for chain in chains)} buffers and inverters on their links")
-    asynchronous, synchronizers = check_off_chain(design, owner, failures)
+    asynchronous, synchronizers, spares = check_off_chain(design, owner, failures)
     check_synchronizers(design, chains, failures)
-    return chains, links, asynchronous, synchronizers
+    return chains, links, asynchronous, synchronizers, spares
 
 
 def figures(lengths):
@@ -748,7 +754,7 @@ def main():
     tile, tile_modules = load_design(tile_path, cells, {}, failures)
     tile_chains = []
     if tile is not None:
-        tile_chains, _, asynchronous, synchronizers = trace_level(tile, "erft_tile", failures)
+        tile_chains, _, asynchronous, synchronizers, spares = trace_level(tile, "erft_tile", failures)
         if len(tile_chains) == TILE_CHAINS:
             records = [chain_record(tile, chain, level="erft_tile", scan_in=chain["scan_in"], scan_out=chain["scan_out"],
                                     clock="clk", group=None) for chain in tile_chains]
@@ -756,20 +762,20 @@ def main():
             with open(os.path.join(arguments.out, "erft_tile_chains.json"), "w") as handle:
                 json.dump({"level": "erft_tile", "netlist": tile_path, "failures": failures.lines,
                            "figures": summary, "chains": records,
-                           "off_chain": {"asynchronous": asynchronous, "synchronizer": synchronizers}},
+                           "off_chain": {"asynchronous": asynchronous, "synchronizer": synchronizers, "spare": spares}},
                           handle, indent=1)
 
     # Top, and the macro's chains with the tile's repeated for each instance
     if arguments.level == "erft_dfe" and tile is not None:
         top, _ = load_design(arguments.netlist, cells, tile_modules, failures)
         if top is not None:
-            top_chains, links, asynchronous, synchronizers = trace_level(top, "erft_dfe", failures)
+            top_chains, links, asynchronous, synchronizers, spares = trace_level(top, "erft_dfe", failures)
             top_records = [chain_record(top, chain, level="erft_dfe", scan_in=chain["scan_in"], scan_out=chain["scan_out"],
                                         clock="test_clk[0]", group=0) for chain in top_chains]
             with open(os.path.join(arguments.out, "erft_dfe_chains.json"), "w") as handle:
                 json.dump({"level": "erft_dfe", "netlist": arguments.netlist, "failures": failures.lines,
                            "chains": top_records, "tile_links": links,
-                           "off_chain": {"asynchronous": asynchronous, "synchronizer": synchronizers}},
+                           "off_chain": {"asynchronous": asynchronous, "synchronizer": synchronizers, "spare": spares}},
                           handle, indent=1)
             if len(top_chains) == TOP_CHAINS and len(links) == TILE_CHAINS * TILES and len(tile_chains) == TILE_CHAINS:
                 macro = [dict(record, instance=None) for record in top_records]

@@ -2,6 +2,20 @@
 # against the built tree, then repair
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Scan chains in runs of one clock leaf, ahead of the hold repair
+# SCAN_REORDER_CHAINS names how many chains the block has, on the ports
+# scan_in[i] and scan_out[i].
+if {[info exists ::env(SCAN_REORDER_CHAINS)]} {
+  set scan_in {}
+  set scan_out {}
+  for {set chain 0} {$chain < $::env(SCAN_REORDER_CHAINS)} {incr chain} {
+    lappend scan_in "scan_in\[$chain\]"
+    lappend scan_out "scan_out\[$chain\]"
+  }
+  reorder_scan_chains_by_leaf $scan_in $scan_out
+}
 
 # The SDC places the port budgets at the registers' mean clock arrival, which
 # is known only once the tree exists, so it is read again here before timing

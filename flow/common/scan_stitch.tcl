@@ -172,3 +172,206 @@ proc stitch_scan_chains {in_ports out_ports {port_edge north}} {
   }
   return $count
 }
+
+# Chains in the order of the clock tree's leaves
+#
+# Stitched after global placement, before the tree exists, neighbouring flops
+# of a chain often hang on different leaves, and each such link takes the
+# skew between the leaves on top of its hold margin. In the routed tile of
+# run tile-6, links between flops of one leaf took 0.75 hold buffers each and
+# links across leaves 1.55, and 62% of the links crossed leaves. Once the tree
+# is built, each chain keeps its flops and its ports, and its flops are put
+# in runs of one leaf: the runs follow each other in the order of their mean
+# position along the old chain, and the flops of a run keep their old order.
+# Returns the number of links that still join two leaves.
+proc scan_clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 916 "Scan reorder: [$inst getName] has no clock."
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [$net getName]
+  }
+  return [[$driver getInst] getName]
+}
+
+# The scan flop whose SI an odb net feeds, directly or through buffers that
+# the placement's repair put on the link, or "" where none does
+proc scan_next_flop {net {depth 0}} {
+  set found ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      if {$found ne ""} {
+        utl::error FLW 917 "Scan reorder: net [$net getName] feeds two SI pins."
+      }
+      set found [$iterm getInst]
+    }
+  }
+  if {$found ne "" || $depth >= 4} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        set behind [scan_next_flop $output [expr {$depth + 1}]]
+        if {$behind ne ""} {
+          if {$found ne ""} {
+            utl::error FLW 917 "Scan reorder: net [$net getName] feeds two SI pins."
+          }
+          set found $behind
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Buffers of a list left driving nothing, removed, with the buffers ahead of
+# them that are then left driving nothing
+proc remove_unloaded_buffers {buffers} {
+  set removed 0
+  while {[llength $buffers]} {
+    set next {}
+    foreach inst $buffers {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0)} {
+        continue
+      }
+      set in [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      if {$in ne "NULL"} {
+        set driver [$in getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          lappend next [$driver getInst]
+        }
+      }
+    }
+    set buffers [lsort -unique $next]
+  }
+  return $removed
+}
+
+proc reorder_scan_chains_by_leaf {in_ports out_ports} {
+  set block [ord::get_db_block]
+  set crossings_before 0
+  set crossings_after 0
+  set total 0
+  set link_buffers {}
+  foreach in_port $in_ports out_port $out_ports {
+    # The chain as stitched: from the scan_in port, through its buffers, to
+    # the first SI, and back from scan_out through its buffers to the last QN
+    set start_net [[$block findBTerm $in_port] getNet]
+    set steps 0
+    while {[scan_next_flop $start_net] eq ""} {
+      set next ""
+      foreach iterm [$start_net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if {$next eq "" || [incr steps] > 10} {
+        utl::error FLW 918 "Scan reorder: no SI behind the buffers of $in_port."
+      }
+      set start_net $next
+    }
+    set end_load ""
+    set net [[$block findBTerm $out_port] getNet]
+    for {set steps 0} {$steps <= 10} {incr steps} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set end_load [[$driver getInst] findITerm A]
+      set net [$end_load getNet]
+    }
+    if {$end_load eq ""} {
+      utl::error FLW 918 "Scan reorder: $out_port is not driven by a port buffer."
+    }
+    set flops {}
+    set net $start_net
+    while {1} {
+      set flop [scan_next_flop $net]
+      if {$flop eq ""} {
+        break
+      }
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
+      if {[llength $flops] > 100000} {
+        utl::error FLW 919 "Scan reorder: chain $in_port does not end."
+      }
+    }
+    if {$net ne [$end_load getNet]} {
+      utl::error FLW 919 "Scan reorder: chain $in_port ends at [$net getName], not at the buffer of $out_port."
+    }
+
+    # Runs of one leaf, ordered by their mean place in the old chain
+    set runs [dict create]
+    set index 0
+    set previous_leaf ""
+    foreach flop $flops {
+      set leaf [scan_clock_leaf $flop]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr crossings_before
+      }
+      set previous_leaf $leaf
+      dict lappend runs $leaf [list $flop $index]
+      incr index
+    }
+    set keyed {}
+    dict for {leaf members} $runs {
+      set sum 0.0
+      foreach member $members {
+        set sum [expr {$sum + [lindex $member 1]}]
+      }
+      lappend keyed [list [expr {$sum / [llength $members]}] $members]
+    }
+    set order {}
+    foreach run [lsort -real -index 0 $keyed] {
+      foreach member [lindex $run 1] {
+        lappend order [lindex $member 0]
+      }
+    }
+    if {[llength $order] != [llength $flops]} {
+      utl::error FLW 919 "Scan reorder: chain $in_port lost flops ([llength $order] of [llength $flops])."
+    }
+
+    # Wire the chain again in the new order. Buffers that drove an SI may be
+    # left driving nothing.
+    foreach flop $order {
+      set driver [[[$flop findITerm SI] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend link_buffers [$driver getInst]
+      }
+      [$flop findITerm SI] disconnect
+    }
+    $end_load disconnect
+    set previous $start_net
+    set previous_leaf ""
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set leaf [scan_clock_leaf $flop]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr crossings_after
+      }
+      set previous_leaf $leaf
+      set qn [$flop findITerm QN]
+      set previous [$qn getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$flop getName]_scan_out]
+        $qn connect $previous
+      }
+    }
+    $end_load connect $previous
+    incr total [llength $order]
+  }
+  set removed [remove_unloaded_buffers [lsort -unique $link_buffers]]
+  puts "Scan reorder: $total flops; links across clock leaves $crossings_before before, $crossings_after after;\
+    $removed link buffers left unloaded and removed."
+  return $crossings_after
+}

@@ -41,13 +41,15 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
 # The die below is the plan's estimate. The floorplan hook replaces it with
-# one sized from the cell area after the scan swap.
+# one sized from the cell area after the scan swap, so that the routed tile
+# lands at the specification's 52% +- 1. From the floorplan to the routed
+# tile, the cells grew by 8.6% in a trial of the tree and hold repair below
+# on run tile-6's placement (3,983.3 um2 to 4,313.4 um2 after the tree, and
+# run tile-6 added 10.4 um2 more at global routing).
 export DIE_AREA = 0 0 62.1 93.15
 export CORE_AREA = 1.08 1.08 61.02 92.07
-# Port buffers and timing repair added 2.8% of cell area between the
-# floorplan and the placed tile (run tile-1), so the floorplan aims at 50.6%
-# for 52% placed.
-export TILE_UTILIZATION = 50.6
+export TILE_ROUTED_UTILIZATION = 52
+export TILE_AREA_GROWTH = 1.086
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/netlist.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
@@ -63,15 +65,21 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 # Timing is repaired in POST_CTS_TCL, after the SDC has been read again
-# against the built tree. The hold margin covers the 4 to 6 ps by which flat
-# timing across the levels reads hold inside a tile worse than the tile alone,
-# and the 14 ps by which the routed tile of run tile-4 read worse at FF in
-# sign-off (-1.6 ps on a scan input) than in the flow (+12 ps).
+# against the built tree, and the scan chains are first put in runs of one
+# clock leaf (flow/common/scan_stitch.tcl). The hold margin covers the
+# difference between the repair's estimate and the routed tile on the
+# endpoints that the repair brought to its margin (run tile-6, 748 scan
+# links: at most 3.2 ps worse routed, median 1.4 ps better) and the 4 to
+# 6 ps by which flat timing across the levels reads hold inside a tile worse
+# than the tile alone. In a trial on run tile-6's placement, the chain order
+# took the hold buffers from 5,500 to 4,232 at the old 20 ps margin, and the
+# order with this margin to 1,125.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+export SCAN_REORDER_CHAINS = 10
 
 # Routing and finishing
 export QT_QPA_PLATFORM = offscreen

@@ -18,11 +18,13 @@ foreach inst [$block getInsts] {
 }
 
 # Tile size
-# The die is a 2:3 rectangle in steps of two sites, and the core keeps a
-# margin of 20 sites (4 rows) on every side. The smallest die whose core
-# holds the cells and the estimated taps at TILE_UTILIZATION is chosen.
-# Taps and endcaps are not inserted yet. tapcell.tcl gives each row two
-# endcaps and one tap every 50 um, staggered by 25 um from row to row.
+# The core is a 2:3 rectangle, 10 sites wide and 3 rows tall a step, with
+# a margin of 20 sites (1.08 um, 4 rows) on every side for the pins. The
+# smallest core that holds the cells and the estimated taps at the routed
+# target, allowing for what the clock tree and the repairs add after the
+# floorplan, is chosen. Taps and endcaps are not inserted yet. tapcell.tcl
+# gives each row two endcaps and one tap every 50 um, staggered by 25 um
+# from row to row.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
@@ -30,14 +32,14 @@ set margin [expr {20 * $site_width}]
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight]}]
 set tap_pitch [expr {50 * [$block getDbUnitsPerMicron]}]
-set target [expr {$::env(TILE_UTILIZATION) / 100.0}]
+set target [expr {$::env(TILE_ROUTED_UTILIZATION) / 100.0 / $::env(TILE_AREA_GROWTH)}]
 
-set step [expr {int(sqrt($cell_area / $target / 1.5) / (2 * $site_width))}]
+set step [expr {int(sqrt($cell_area / $target / 1.5) / (10 * $site_width))}]
 while {1} {
-  set width [expr {$step * 2 * $site_width}]
-  set height [expr {$step * 3 * $site_width}]
-  set core_width [expr {$width - 2 * $margin}]
-  set rows [expr {($height - 2 * $margin) / $row_height}]
+  set core_width [expr {$step * 10 * $site_width}]
+  set rows [expr {$step * 3}]
+  set width [expr {$core_width + 2 * $margin}]
+  set height [expr {$rows * $row_height + 2 * $margin}]
   set taps [expr {$rows * (2 + $core_width / $tap_pitch)}]
   set core_area [expr {double($core_width) * $rows * $row_height}]
   set utilization [expr {($cell_area + $taps * $tap_area) / $core_area}]
@@ -45,6 +47,9 @@ while {1} {
     break
   }
   incr step
+}
+if {10 * $site_width * 3 != 2 * 3 * $row_height} {
+  utl::error FLW 930 "A step of 10 sites by 3 rows is not 2:3 with this site."
 }
 
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
