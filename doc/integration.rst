@@ -145,7 +145,77 @@ sample register stay still.
 Hand-off views
 --------------
 
-The hand-off is GDS, LEF, a Liberty timing model per corner, the netlist,
-SPEF, the SDC of each mode, and the chain and stagger-group definitions. The
-current build reaches placement at both levels; see the README for what has
-been produced so far.
+``make handoff`` writes the views into build/handoff/ from the final
+databases of both levels. The top's are those of its eco variant when it has
+one and of its base run otherwise (make variable ``HANDOFF_VARIANT``), and
+the tile's are those of its eco variant. The target checks that every
+database and the tile's abstract are there before it starts, and stops with
+a list of the missing files. It never runs the flow of either level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+     - Corner or mode
+   * - Layout
+     - erft_dfe.gds
+     - the top's final GDS, into which the flow merges the tile's, copied
+       after a check that the tile cell is there with its shapes
+     - all
+   * - Abstract
+     - erft_dfe.lef, erft_tile.lef
+     - write_abstract_lef on each level's final database, with every layer
+       that the level uses blocked over its whole area
+     - all
+   * - Timing model
+     - erft_dfe_slow.lib, erft_dfe_typical.lib, erft_dfe_fast.lib
+     - write_timing_model on the routed top with its SPEF and propagated
+       clocks, one OpenROAD session a corner, from func.sdc without its
+       driving cells
+     - SS, TT and FF, func and mbist
+   * - Netlist
+     - erft_dfe.v, erft_tile.v
+     - the final netlists, copied
+     - all
+   * - Parasitics
+     - erft_dfe.spef, erft_tile.spef
+     - OpenRCX in each level's final step, copied
+     - all three corners
+   * - Constraints
+     - sdc/func.sdc, sdc/shift.sdc, sdc/capture.sdc, sdc/mbist.sdc
+     - constraints/erft_dfe/, copied with their names
+     - one a mode
+   * - Scan chains
+     - scan/erft_dfe_macro_chains.json
+     - scripts/scan_chains.py on the two netlists above
+     - shift and capture
+
+Each level has one SPEF for all three corners, because the kit has a single
+extraction rule file (rcx_patterns.rules) with one set of rules. The corners
+differ only in the cells' Liberty. The tile's LEF, netlist and SPEF are there
+for reference and for flat timing, which reads the two netlists with their
+SPEF.
+
+The timing model is the macro in its functional mode. It is written from
+func.sdc without the driving cells, so test_mode and scan_en are held low and
+its arcs refer to core_clk, axi_clk and test_clk[0], which in this mode
+clocks only the TDR. write_timing_model sets the port budgets, loads and
+derates aside, so the arcs carry no OCV derate, clock uncertainty or budget,
+and no driver delay at the macro pins. The chip applies its own. In func and
+mbist, which share their constraints because mbist.sdc sources func.sdc, the
+chip reads the model in place of the macro. The budgets in sdc/func.sdc are
+those that the macro was closed to, and the chip's side of each path is
+planned against them. The model does not hold in shift and capture. While
+test_mode is low the group muxes pass core_clk, so the model has no arc for
+test_clk[1] to test_clk[3], and the arcs of scan_in and scan_out refer to
+core_clk and axi_clk. The test modes are timed flat, on the two netlists
+with their SPEF and sdc/shift.sdc or sdc/capture.sdc, and the chain file
+gives each scan port's group and clock.
+
+The mode SDCs count the port budgets from the mean clock arrival at the
+macro's own registers, through the sign-off tool's procedures
+``at_mean_arrival`` and ``mean_clock_arrival``. They are therefore read on
+the netlists, in a session that provides those procedures, and not with the
+timing model.
