@@ -42,7 +42,8 @@ TOP_SDC := $(wildcard $(CURDIR)/constraints/erft_dfe/*.sdc)
 TOP_SYNTH_INPUTS := $(TOP_CONFIG) $(TOP_VERILOG) constraints/erft_dfe/func.sdc constraints/erft_dfe/flow.sdc $(TILE_LEF)
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TILE_LEF) $(addprefix $(TOP_SCRIPTS)/,die.tcl floorplan.tcl bumps.tcl pdn.tcl) \
   $(addprefix flow/common/,scan_swap.tcl vt_swap.tcl check_flow.tcl)
-TOP_PLACE_INPUTS := $(TOP_CONFIG) $(TOP_SCRIPTS)/ports.tcl $(TOP_SCRIPTS)/place.tcl flow/common/scan_stitch.tcl flow/common/check_flow.tcl
+TOP_PLACE_INPUTS := $(TOP_CONFIG) $(TOP_SCRIPTS)/ports.tcl $(TOP_SCRIPTS)/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl \
+  flow/common/check_flow.tcl
 
 TOP_SYNTH_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/synth $(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/floorplan $(TOP_FLOORPLAN_INPUTS))
@@ -52,7 +53,7 @@ TOP_CHECK_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/check $(TOP_SCRIPTS)/chec
 TOP_TIMING_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/timing $(TOP_SCRIPTS)/timing.tcl $(TOP_SDC))
 TOP_IMAGE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/image $(TOP_SCRIPTS)/image.tcl)
 TOP_CTS_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS)/cts_pre.tcl $(TOP_SCRIPTS)/cts_post.tcl \
-  flow/common/cts_pre.tcl flow/common/clock_balance.tcl $(TOP_SCRIPTS)/test_hold.tcl $(TOP_SDC) $(TILE_ABSTRACT)/erft_tile_slow.latency \
+  flow/common/cts_pre.tcl flow/common/clock_balance.tcl flow/common/scan_stitch.tcl $(TOP_SCRIPTS)/test_hold.tcl $(TOP_SCRIPTS)/clock_routed.tcl $(TOP_SDC) $(TILE_ABSTRACT)/erft_tile_slow.latency \
   $(TILE_LIB_SLOW) $(TILE_LIB_FAST))
 TOP_GRT_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/grt $(TOP_CONFIG) flow/top.mk)
 TOP_ROUTE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/route $(TOP_CONFIG))
@@ -96,11 +97,15 @@ $(TOP_BUILD)/place.png: $(TOP_RESULTS)/3_place.odb $(TOP_IMAGE_STAMP)
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/3_8_image.log $(TOP_SCRIPTS)/image.tcl
 
 # Clock tree, balanced against the tiles' own insertion delay, then repair
-# in func, and hold repair in shift and capture, a session each
+# in func, the balance again on global routes, and hold repair in shift and
+# capture, a session each
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_STAMP)
 	$(TOP_ORFS) do-cts
-	rm -f $(TOP_RESULTS)/4_cts_shift.odb $(TOP_RESULTS)/4_cts_capture.odb
-	TEST_MODE=shift TEST_HOLD_FROM=4_cts.odb TEST_HOLD_TO=4_cts_shift.odb \
+	rm -f $(TOP_RESULTS)/4_cts_routed.odb $(TOP_RESULTS)/4_cts_shift.odb $(TOP_RESULTS)/4_cts_capture.odb
+	CLOCK_ROUTED_FROM=4_cts.odb CLOCK_ROUTED_TO=4_cts_routed.odb \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/clock_routed.tcl RUN_LOG_NAME_STEM=4_1b_clock_routed
+	test -f $(TOP_RESULTS)/4_cts_routed.odb || { rm -f $@; exit 1; }
+	TEST_MODE=shift TEST_HOLD_FROM=4_cts_routed.odb TEST_HOLD_TO=4_cts_shift.odb \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/test_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_shift
 	test -f $(TOP_RESULTS)/4_cts_shift.odb || { rm -f $@; exit 1; }
 	TEST_MODE=capture TEST_HOLD_FROM=4_cts_shift.odb TEST_HOLD_TO=4_cts_capture.odb \

@@ -71,10 +71,23 @@ proc clock_branch_of {inst clock_pin} {
 # early. Buffers are added in rounds, each
 # sized from the delay that the branch's buffers gave in the round before,
 # and every round is timed once for all branches.
+# With ::clock_balance_target set, branches aim at that arrival in place of
+# the latest branch, and with ::clock_balance_routed set, parasitics come from
+# global routes, which each round's new buffers join by incremental routing.
 set ::clock_balance_prefix clock_balance
-proc balance_clock_branches {branches corner buffer_cell rounds} {
-  estimate_parasitics -placement
+set ::clock_balance_target ""
+set ::clock_balance_routed 0
+proc clock_balance_parasitics {} {
+  if {$::clock_balance_routed} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
   sta::worst_slack_cmd max
+}
+
+proc balance_clock_branches {branches corner buffer_cell rounds} {
+  clock_balance_parasitics
   set means {}
   foreach branch $branches {
     lassign $branch name insert_pin pins offset
@@ -84,13 +97,22 @@ proc balance_clock_branches {branches corner buffer_cell rounds} {
   if {![llength $valid]} {
     utl::error FLW 940 "Clock balance: no branch has a clock arrival at corner $corner."
   }
-  set target [tcl::mathfunc::max {*}$valid]
-  puts [format "Clock balance: latest branch at %.1f ps (%s)" $target $corner]
+  if {$::clock_balance_target ne ""} {
+    set target $::clock_balance_target
+    puts [format "Clock balance: target %.1f ps (%s), latest branch at %.1f ps" $target $corner \
+      [tcl::mathfunc::max {*}$valid]]
+  } else {
+    set target [tcl::mathfunc::max {*}$valid]
+    puts [format "Clock balance: latest branch at %.1f ps (%s)" $target $corner]
+  }
 
   set steps [lrepeat [llength $branches] 30.0]
   set counts [lrepeat [llength $branches] 0]
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
+    if {$::clock_balance_routed} {
+      global_route -start_incremental
+    }
     set inserted {}
     set index 0
     foreach branch $branches mean $means step $steps {
@@ -123,11 +145,16 @@ proc balance_clock_branches {branches corner buffer_cell rounds} {
       incr total $buffers
       incr index
     }
+    if {$::clock_balance_routed} {
+      if {[tcl::mathfunc::max {*}$inserted] > 0} {
+        detailed_placement
+      }
+      global_route -end_incremental
+    }
     if {[tcl::mathfunc::max {*}$inserted] == 0} {
       break
     }
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
+    clock_balance_parasitics
     set index 0
     foreach branch $branches mean $means buffers $inserted {
       lassign $branch name insert_pin pins offset

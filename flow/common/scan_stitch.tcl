@@ -197,7 +197,7 @@ proc scan_clock_leaf {inst} {
 }
 
 # The scan flop whose SI an odb net feeds, directly or through buffers that
-# the placement's repair put on the link, or "" where none does
+# the placement's repair put on the link (up to 16), or "" where none does
 proc scan_next_flop {net {depth 0}} {
   set found ""
   foreach iterm [$net getITerms] {
@@ -208,7 +208,7 @@ proc scan_next_flop {net {depth 0}} {
       set found [$iterm getInst]
     }
   }
-  if {$found ne "" || $depth >= 4} {
+  if {$found ne "" || $depth >= 16} {
     return $found
   }
   foreach iterm [$net getITerms] {
@@ -226,6 +226,25 @@ proc scan_next_flop {net {depth 0}} {
     }
   }
   return $found
+}
+
+# Whether a net reaches another, itself or through buffers
+proc scan_reaches {net target depth} {
+  if {$net eq $target} {
+    return 1
+  }
+  if {$depth >= 16} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL" && [scan_reaches $output $target [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # Buffers of a list left driving nothing, removed, with the buffers ahead of
@@ -280,11 +299,15 @@ proc reorder_scan_chains_by_leaf {in_ports out_ports} {
       }
       set start_net $next
     }
+    # Back from scan_out only through buffers that serve the port alone
     set end_load ""
     set net [[$block findBTerm $out_port] getNet]
     for {set steps 0} {$steps <= 10} {incr steps} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      if {$end_load ne "" && [llength [$net getITerms]] != 2} {
         break
       }
       set end_load [[$driver getInst] findITerm A]
@@ -306,21 +329,38 @@ proc reorder_scan_chains_by_leaf {in_ports out_ports} {
         utl::error FLW 919 "Scan reorder: chain $in_port does not end."
       }
     }
-    if {$net ne [$end_load getNet]} {
+    if {![scan_reaches $net [$end_load getNet] 0]} {
       utl::error FLW 919 "Scan reorder: chain $in_port ends at [$net getName], not at the buffer of $out_port."
     }
 
-    # Runs of one leaf, ordered by their mean place in the old chain
+    # Runs of one leaf, ordered by their mean place in the old chain. A
+    # synchronizer's first stage stays right ahead of its second stage, as
+    # the chain checks require, and the pair goes with the first's leaf.
     set runs [dict create]
     set index 0
     set previous_leaf ""
-    foreach flop $flops {
+    set count [llength $flops]
+    for {set position 0} {$position < $count} {incr position} {
+      set flop [lindex $flops $position]
       set leaf [scan_clock_leaf $flop]
       if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
         incr crossings_before
       }
       set previous_leaf $leaf
-      dict lappend runs $leaf [list $flop $index]
+      set unit [list $flop]
+      if {[regexp {^(.*sync)\.stages\\?\[0\\?\]} [$flop getName] -> sync] && $position + 1 < $count} {
+        set next [lindex $flops [expr {$position + 1}]]
+        if {[string first "$sync.stages" [$next getName]] == 0} {
+          lappend unit $next
+          incr position
+          set next_leaf [scan_clock_leaf $next]
+          if {$next_leaf ne $leaf} {
+            incr crossings_before
+          }
+          set previous_leaf $next_leaf
+        }
+      }
+      dict lappend runs $leaf [list $unit $index]
       incr index
     }
     set keyed {}
@@ -334,7 +374,7 @@ proc reorder_scan_chains_by_leaf {in_ports out_ports} {
     set order {}
     foreach run [lsort -real -index 0 $keyed] {
       foreach member [lindex $run 1] {
-        lappend order [lindex $member 0]
+        lappend order {*}[lindex $member 0]
       }
     }
     if {[llength $order] != [llength $flops]} {

@@ -16,6 +16,22 @@ set ::spare_cell_masters {
 set ::spare_flop_master DFFHQNx1_ASAP7_75t_L
 set ::spare_tie_master TIELOx1_ASAP7_75t_L
 
+# Supply pins on the block's VDD and VSS nets
+proc spare_supplies {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+    if {$net eq "NULL"} {
+      utl::error FLW 953 "Spare cells: no $type net for [$inst getName]."
+    }
+    $iterm connect $net
+  }
+}
+
 # A point is free where no macro or its halo covers it
 proc spare_point_free {x y blocked} {
   foreach box $blocked {
@@ -27,14 +43,18 @@ proc spare_point_free {x y blocked} {
   return 1
 }
 
-# columns x rows clusters, evenly over the core; a cluster whose point lies
-# on a macro moves to the nearest free point of its row of clusters. Returns
-# the number of cells created.
-proc place_spare_cells {columns rows clock_net {halo_um 2.0}} {
+# columns x rows clusters, evenly over the core or over a part of it given
+# in um; a cluster whose point lies on a macro moves up or down to the
+# nearest free point. Returns the number of cells created.
+proc place_spare_cells {columns rows clock_net {area_um {}} {halo_um 2.0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
+  lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] left bottom right top
+  if {[llength $area_um] == 4} {
+    lassign [lmap value $area_um {expr {round($value * $dbu)}}] left bottom right top
+  }
   set halo [expr {round($halo_um * $dbu)}]
   set blocked {}
   foreach inst [$block getInsts] {
@@ -56,14 +76,14 @@ proc place_spare_cells {columns rows clock_net {halo_um 2.0}} {
   set created 0
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {round([$core xMin] + ($column + 0.5) * [$core dx] / $columns)}]
-      set y [expr {round([$core yMin] + ($row + 0.5) * [$core dy] / $rows)}]
+      set x [expr {round($left + ($column + 0.5) * ($right - $left) / $columns)}]
+      set y [expr {round($bottom + ($row + 0.5) * ($top - $bottom) / $rows)}]
       if {![spare_point_free $x $y $blocked]} {
         set found 0
         for {set step 1} {$step <= 400 && !$found} {incr step} {
           foreach dy [list [expr {$step * $dbu}] [expr {-$step * $dbu}]] {
             set candidate [expr {$y + $dy}]
-            if {$candidate > [$core yMin] && $candidate < [$core yMax] - 2 * $dbu &&
+            if {$candidate > $bottom && $candidate < $top - 2 * $dbu &&
                 [spare_point_free $x $candidate $blocked]} {
               set y $candidate
               set found 1
@@ -81,6 +101,7 @@ proc place_spare_cells {columns rows clock_net {halo_um 2.0}} {
       $tie setPlacementStatus PLACED
       set tie_net [odb::dbNet_create $block ${prefix}_tie_net]
       [$tie findITerm L] connect $tie_net
+      spare_supplies $tie
       incr created
       set offset 0
       set index 0
@@ -88,8 +109,9 @@ proc place_spare_cells {columns rows clock_net {halo_um 2.0}} {
         set master [$db findMaster $name]
         set inst [odb::dbInst_create $block $master ${prefix}_[incr index]]
         set offset [expr {$offset + [$master getWidth]}]
-        $inst setLocation [expr {min($x + $offset, [$core xMax] - [$master getWidth])}] $y
+        $inst setLocation [expr {min($x + $offset, $right - [$master getWidth])}] $y
         $inst setPlacementStatus PLACED
+        spare_supplies $inst
         foreach iterm [$inst getITerms] {
           if {![$iterm isInputSignal]} {
             continue

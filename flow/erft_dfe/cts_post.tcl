@@ -476,6 +476,16 @@ dict for {root pins} $trees {
 set ::clock_balance_prefix clock_tree_balance
 balance_clock_branches [concat $tree_branches $tile_branches] slow BUFx2_ASAP7_75t_L 8
 
+# The top's chains in runs of one clock leaf, ahead of the hold repair
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+set scan_in {}
+set scan_out {}
+for {set chain 0} {$chain < 10} {incr chain} {
+  lappend scan_in "scan_in\[$chain\]"
+  lappend scan_out "scan_out\[$chain\]"
+}
+reorder_scan_chains_by_leaf $scan_in $scan_out
+
 # Port budgets against the balanced tree, then repair
 # The scan links need a hold buffer or two each, which ran past the default
 # cap of 20% new buffers (RSZ-0060 at 9,610), so the cap is raised and the

@@ -1,0 +1,163 @@
+# Clock balance on global routes, between the tree and the test-mode repairs
+#
+# The tree is balanced on placement estimates, and on global routes of run
+# top-9 its branches came out from -54 to +25 ps around core_clk's mean at SS
+# (the ungated branch earliest, its leaves from 747 to 879 ps), and the
+# tiles' registers 1 to 59 ps early. Here every leaf of core_clk that drives
+# registers only, and every tile's clock pin, gets delay cells ahead of it
+# until its registers reach a common target, with the parasitics of global
+# routes. Tiles count at their pin plus the abstract's insertion delay.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set results $::env(RESULTS_DIR)
+read_db $results/$::env(CLOCK_ROUTED_FROM)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_DIR)/func.sdc
+set_propagated_clock [all_clocks]
+
+# insert_buffer legalises each new buffer under incremental routing, which
+# crashed (SIGFPE in dpl::Opendp::pointOffMacro) until the legaliser had run
+# once in the session
+detailed_placement
+
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 10 -allow_congestion
+estimate_parasitics -global_routing
+sta::worst_slack_cmd max
+
+source [file join [file dirname [info script]] .. common clock_balance.tcl]
+
+# Tile insertion delay at the slow corner, in ps
+set tile_latency [string trim [read [open $::env(TILE_LATENCY)]]]
+if {![string is double -strict $tile_latency]} {
+  utl::error FLW 960 "No tile latency in $::env(TILE_LATENCY)."
+}
+if {$tile_latency < 1e-6} {
+  set tile_latency [expr {$tile_latency * 1e12}]
+}
+
+# The clock that reaches a pin at the slow corner
+proc pin_clock {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set clock ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} {
+      break
+    }
+  }
+  $paths finish
+  return $clock
+}
+
+# Leaves of core_clk: nets from a tree buffer to register clock pins alone
+set leaves {}
+set skipped 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers [sta::find_pin "[$inst getName]/CLK"]
+    } elseif {![string match clkload* [$inst getName]]} {
+      set other 1
+    }
+  }
+  if {![llength $registers]} {
+    continue
+  }
+  if {[pin_clock [lindex $registers 0]] ne "core_clk"} {
+    continue
+  }
+  if {$other} {
+    incr skipped
+    continue
+  }
+  lappend leaves [list [$net getName] [list [[$driver getInst] findITerm A]] $registers 0]
+}
+
+# SRAMs at their clock pins, each behind a buffer of its own
+set srams {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match sram_clock_buffer* [[$driver getInst] getName]]} {
+    utl::error FLW 962 "SRAM [$inst getName] has no clock buffer of its own."
+  }
+  lappend srams [list [$inst getName] [list [[$driver getInst] findITerm A]] \
+    [list [sta::find_pin "[$inst getName]/clk"]] 0]
+}
+
+# Tiles at their pins plus their insertion delay
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "erft_tile"} {
+    lappend tiles [list [$inst getName] [list [$inst findITerm clk]] \
+      [list [sta::find_pin "[$inst getName]/clk"]] $tile_latency BUFx12_ASAP7_75t_L]
+  }
+}
+if {[llength $tiles] != 8} {
+  utl::error FLW 961 "Expected 8 tiles on the clock, found [llength $tiles]."
+}
+
+# Target: the arrival that 90% of the top's registers reach, weighting each
+# leaf by its registers, or the latest tile if that is later
+set arrivals {}
+set registers 0
+foreach leaf $leaves {
+  set pins [lindex $leaf 2]
+  set mean [clock_group_mean $pins slow 0]
+  lappend arrivals [list $mean [llength $pins]]
+  incr registers [llength $pins]
+}
+set count 0
+set target ""
+foreach entry [lsort -real -index 0 $arrivals] {
+  incr count [lindex $entry 1]
+  if {$count >= 0.9 * $registers} {
+    set target [lindex $entry 0]
+    break
+  }
+}
+foreach tile $tiles {
+  set target [expr {max($target, [clock_group_mean [lindex $tile 2] slow $tile_latency])}]
+}
+puts [format "Clock routed: %d leaves of core_clk with %d registers (%d leaves with other loads left alone), target %.1f ps" \
+  [llength $leaves] $registers $skipped $target]
+
+set ::clock_balance_prefix clock_routed_balance
+set ::clock_balance_target $target
+set ::clock_balance_routed 1
+balance_clock_branches [concat $leaves $srams $tiles] slow BUFx2_ASAP7_75t_L 6
+
+# Hold and setup at both corners after the change, for the record
+foreach corner [sta::scenes] {
+  set scene [sta::find_scene $corner]
+  puts [format "Clock routed %s: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay min -digits 1
+global_connect
+check_placement -verbose
+write_db $results/$::env(CLOCK_ROUTED_TO)
