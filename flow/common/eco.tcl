@@ -14,12 +14,34 @@ set block [ord::get_db_block]
 set out $::env(ECO_RESULTS)
 file mkdir $out
 
+# Extraction reorders every net's wire (odb::orderWires) into paths that run
+# on through their vias. A detailed route over reordered wires found 391,584
+# violations at 30% of its first pass for a one-buffer change on the tile,
+# so each wire is kept as the router wrote it and put back after. Run
+# tile-6's GDS lost M2 wires where a path ran on after a via, which is the
+# form that extraction writes.
 define_process_corner -ext_model_index 0 X
 proc extract_corners {spef} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      dict set kept $net $copy
+    }
+  }
+
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
+  }
+
+  dict for {net copy} $kept {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
   }
 }
 
@@ -43,8 +65,7 @@ foreach inst [$block getInsts] {
 
 # Setup, then hold with delay cells, the other cells fixed in place
 # With ECO_REROUTE_ALL every signal net is routed again from new global
-# routes. Run tile-6's incremental route re-routed every net over the old
-# wires and stopped at 629,000 violations.
+# routes.
 set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
 remove_fillers
 source $::env(FASTROUTE_TCL)
