@@ -55,7 +55,7 @@ TOP_IMAGE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/image $(TOP_SCRIPTS)/imag
 TOP_CTS_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS)/cts_pre.tcl $(TOP_SCRIPTS)/cts_post.tcl \
   flow/common/cts_pre.tcl flow/common/clock_balance.tcl flow/common/scan_stitch.tcl $(TOP_SCRIPTS)/test_hold.tcl $(TOP_SCRIPTS)/clock_routed.tcl $(TOP_SDC) $(TILE_ABSTRACT)/erft_tile_slow.latency \
   $(TILE_LIB_SLOW) $(TILE_LIB_FAST))
-TOP_GRT_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/grt $(TOP_CONFIG) flow/top.mk)
+TOP_GRT_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/grt $(TOP_CONFIG) flow/top.mk $(TOP_SCRIPTS)/grt_pre.tcl)
 TOP_ROUTE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/route $(TOP_CONFIG))
 TOP_FINAL_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/final $(TOP_CONFIG) $(TILE_GDS))
 

@@ -6,7 +6,8 @@
 # tiles' registers 1 to 59 ps early. Here every leaf of core_clk that drives
 # registers only, and every tile's clock pin, gets delay cells ahead of it
 # until its registers reach a common target, with the parasitics of global
-# routes. Tiles count at their pin plus the abstract's insertion delay.
+# routes. Tiles count at their pin plus the abstract's insertion delay, and
+# the AXI registers on axi_clk join the same target.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -57,7 +58,10 @@ proc pin_clock {pin} {
   return $clock
 }
 
-# Leaves of core_clk: nets from a tree buffer to register clock pins alone
+# Leaves of core_clk and axi_clk, whose edges coincide: nets from a tree
+# buffer to register clock pins alone. Left out, the AXI registers missed
+# setup by up to 154 ps from core_clk once its leaves were delayed (trial on
+# run top-9).
 set leaves {}
 set skipped 0
 foreach net [$block getNets] {
@@ -82,7 +86,7 @@ foreach net [$block getNets] {
   if {![llength $registers]} {
     continue
   }
-  if {[pin_clock [lindex $registers 0]] ne "core_clk"} {
+  if {[pin_clock [lindex $registers 0]] ni {core_clk axi_clk}} {
     continue
   }
   if {$other} {
@@ -140,7 +144,7 @@ foreach entry [lsort -real -index 0 $arrivals] {
 foreach tile $tiles {
   set target [expr {max($target, [clock_group_mean [lindex $tile 2] slow $tile_latency])}]
 }
-puts [format "Clock routed: %d leaves of core_clk with %d registers (%d leaves with other loads left alone), target %.1f ps" \
+puts [format "Clock routed: %d leaves of core_clk and axi_clk with %d registers (%d leaves with other loads left alone), target %.1f ps" \
   [llength $leaves] $registers $skipped $target]
 
 set ::clock_balance_prefix clock_routed_balance

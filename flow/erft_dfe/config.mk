@@ -84,6 +84,9 @@ export TILE_LATENCY
 # The flow clears MACRO_PLACE_HALO before the clock tree stage
 export SRAM_HALO = $(word 1,$(MACRO_PLACE_HALO))
 
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
+
 # Finishing
 # The flow's own drop analysis is left out: the grid is judged from the bumps
 # by sign-off and by the project's IR scripts.

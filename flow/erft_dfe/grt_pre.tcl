@@ -1,0 +1,16 @@
+# erft_dfe before global routing
+
+# Overflow kept
+# The first route stops after its congestion iterations and keeps what
+# overflow is left for detailed routing, which has the exact tracks. The
+# flow's incremental routes after each repair give no -allow_congestion, so
+# they stopped the stage on the same few gcells (GRT-0116: 10 overflow over
+# the eye monitor's first SRAM in a trial on run top-9's placement); they
+# now keep it too.
+rename global_route ::erft_global_route
+proc global_route {args} {
+  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  uplevel 1 [list ::erft_global_route {*}$args]
+}
