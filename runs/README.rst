@@ -185,6 +185,16 @@ taps included.
      - 0
      - 4,608.4
      - 58.8%
+   * - tile-7
+     - erft_tile
+     - GDS after its ECO, whole sign-off run passes
+     - +49.7
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 4,287.6
+     - 51.9%
    * - top-9
      - erft_dfe
      - global routing

@@ -7,7 +7,7 @@ flow/tile.mk, and was then signed off as a whole.
 
 .. image:: img/tile-route.png
 
-The routed tile of run tile-6 after its ECO (74.4 x 111.6 um), drawn by
+The routed tile of run tile-7 after its ECO (76.7 x 113.9 um), drawn by
 flow/common/route_image.tcl without the supply nets. Samples enter on the south edge, everything else leaves on the
 north edge, and the clock enters in the middle of the north edge.
 
@@ -228,3 +228,105 @@ figure of runs/signoff.csv again: setup +51.153 ps at SS, hold +10.928 ps at
 FF, 4,608.4 um2 of cells, 155,330 um of wire and 1.987 mW. The abstract's
 mean clock arrivals are 235.1, 173.2 and 138.0 ps at SS, TT and FF, as in
 tile-6.
+
+Run tile-7
+----------
+
+Run tile-6 routed at 58.8% against the specification's 52% +- 1. Placement
+gave 52%, and the hold repair after the tree added 5,500 buffers (9.5% of
+the area). A scratch report of every scan link in the routed tile-6 showed
+the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Links
+     - Hold buffers
+     - Buffers a link
+   * - both flops on one clock leaf
+     - 1,406
+     - 1,048
+     - 0.75
+   * - flops on different leaves
+     - 2,317
+     - 3,592
+     - 1.55
+
+The chains were stitched after global placement, before any leaf existed,
+so 62% of the links crossed leaves and paid the skew between them on top of
+the margin. The repair's margin was 20 ps. On the 748 links that the repair
+had brought to within 3 ps of it, the routed tile read at most 3.2 ps worse
+than the repair's placement estimate (median 1.4 ps better), so the margin
+is now 10 ps: those 3.2 ps and the 4 to 6 ps by which flat timing reads hold
+inside a tile worse than the tile alone. The ECO's hold margin is 6 ps.
+
+Three flow changes came from this:
+
+- After the tree, each chain keeps its flops and ports and is stitched
+  again in runs of one clock leaf (flow/common/scan_stitch.tcl,
+  ``reorder_scan_chains_by_leaf``). Links across leaves fell from 2,313 to
+  501.
+- The hold margin is 10 ps (flow/erft_tile/config.mk).
+- The core is an exact 2:3 rectangle with 1.08 um margins, sized for 52%
+  routed from the floorplan's cell area and an 8.6% growth from floorplan
+  to routing. The growth was measured in a trial of the new tree and repair
+  on tile-6's placement (3,983.3 to 4,313.4 um2 after the tree).
+
+Twelve clusters of spare cells (96 cells: a tie cell, a DFFHQNx1 on the
+tile's clock and six gates each) are placed after global placement
+(flow/common/spares.tcl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-6
+     - tile-7
+   * - hold buffers after the tree
+     - 5,500
+     - 37
+   * - hold buffers at global routing
+     - not read
+     - 40
+   * - hold buffers in the ECO
+     - 0
+     - 2
+   * - die
+     - 74.4 x 111.6 um (8,305.7 um2)
+     - 76.7 x 113.9 um (8,736.9 um2)
+   * - utilization, routed (scripts/check_floorplan.py)
+     - 58.8%
+     - 51.9%
+   * - cell area (sign-off)
+     - 4,608.4 um2
+     - 4,287.6 um2
+   * - setup slack at SS (sign-off)
+     - +51.2 ps
+     - +49.7 ps
+   * - hold slack at FF (sign-off)
+     - +10.9 ps
+     - +6.1 ps
+   * - clock latency and skew (sign-off)
+     - 315.2 ps, 45.8 ps
+     - 324.9 ps, 29.4 ps
+   * - static IR drop, worst rail
+     - 0.23%
+     - 0.21% (1.48 mV, VDD)
+   * - power in the workload
+     - 1.987 mW
+     - 1.926 mW
+   * - abstract's mean clock arrival, SS / TT / FF
+     - 235.1 / 173.2 / 138.0 ps
+     - 243.2 / 179.0 / 142.5 ps
+
+Placement was at 49.5%, the tree took it to 51.8% and global routing to
+51.9%. Detailed routing of the base and eco variants both ended with 0
+violations after five iterations (10,294 and 10,409 after the first). The
+whole sign-off run (``signoff run signoff/erft_tile.toml -j 4 --record``, 23
+minutes on a loaded machine) ended ``SIGNOFF PASS erft_tile: 27 passed``,
+with the outline goal (die area at most 9,500 um2) met. Hold at FF is
++6.1 ps, which leaves the 4 to 6 ps for flat timing but no more.
+
+The placed tile that CI checks stands at 49.5%, below the band, because the
+tree and the repairs add 2.4 points after placement.
