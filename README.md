@@ -12,25 +12,29 @@ monitor in five SRAMs, memory BIST and a test data register.
 
 ![Routed tile](runs/img/tile-route.png)
 
-The routed tile of run tile-6 after its ECO (74.4 x 111.6 um), drawn by flow/common/route_image.tcl without the supply nets.
+The routed tile of run tile-7 after its ECO (76.7 x 113.9 um), drawn by flow/common/route_image.tcl without the supply nets.
 
-**Status: not signed off.** Both levels reach GDS. The tile (run tile-6,
-after its ECO) passes its whole sign-off run (`SIGNOFF PASS erft_tile: 26
-passed`). The top (run top-8) routed with one router marker left, and its
-whole sign-off run ends `SIGNOFF OPEN`: 24 checks pass, including DRC, LVS,
-IR, power and the bench on the final netlist, and slack, clocks, electrical,
+**Status: not signed off.** Both levels reach GDS. The tile (run tile-7,
+after its ECO) passes its whole sign-off run (`SIGNOFF PASS erft_tile: 27
+passed`) at 51.9% utilization. The last routed top (run top-8, built on the
+tile of run tile-6) routed with one router marker left, and its whole
+sign-off run ends `SIGNOFF OPEN`: 24 checks pass, including DRC, LVS, IR,
+power and the bench on the final netlist, and slack, clocks, electrical,
 routing and sdc stand open in signoff/pending with their figures
 (runs/top-route.rst). The sdc rows are sign-off's own ('tool:', below). The
 RTL was frozen at commit ea7f29c and changed since for two design review cases
 only (doc/specification.rst, "RTL freeze"). Each figure below names the run
 that made it (runs/README.rst).
 
-The top's flow has changed since top-8, and the change has been taken only
-through global routing (run top-9, runs/top-route.rst). A band of three rows
-under the tiles holds a buffer for every sample port, the test modes get a
-hold repair of their own after the clock tree, and each SRAM gets a clock
-buffer of its own. None of this has been routed in detail or signed off yet,
-so the top's figures below are still top-8's.
+The top's flow has changed since top-8, and the changes have been taken only
+through global routing (runs top-9 and top-10, runs/top-route.rst). A band of
+three rows under the tiles holds a buffer for every sample port, the test
+modes get a hold repair of their own after the clock tree, each SRAM gets a
+clock buffer of its own, the top's chains are restitched by clock leaf, and a
+stage after the tree balances every leaf, SRAM and tile to one target on
+global-route parasitics. None of this has been routed in detail or signed
+off yet, so the top's figures below are still top-8's, on the tile of run
+tile-6.
 
 ## Targets and measured results
 
@@ -38,15 +42,15 @@ so the top's figures below are still top-8's.
 |---|---|---|---|
 | Throughput | 48 symbols per cycle (51 GBd) | 48 | bench `workload` |
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
-| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +51.2 ps (sign-off); top -48.0 ps, 62 endpoints (sign-off, func) | tile-6, top-8 |
-| Hold at FF, 8 ps | not negative | tile +10.9 ps (sign-off); top -24.5 ps in func, 44 endpoints, and -136 ps in shift around the TDR (sign-off) | tile-6, top-8 |
-| Clock within 30 ps of the common mean | every register, each corner | tile 45.8 ps sign-off skew; top fails sign-off's port skew at the output registers (59.9 ps against 47.1); flat timing of the macro: farthest register 106.5 ps from the common mean in func (open) | tile-6, top-8 |
-| Tile shape | 2:3 at 52% | 74.4 x 111.6 um, 58.8% routed (open) | tile-6 |
+| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +49.7 ps (sign-off); top -48.0 ps, 62 endpoints (sign-off, func) | tile-7, top-8 |
+| Hold at FF, 8 ps | not negative | tile +6.1 ps (sign-off); top -24.5 ps in func, 44 endpoints, and -136 ps in shift around the TDR (sign-off) | tile-7, top-8 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 29.4 ps sign-off skew (tile-7); top fails sign-off's port skew at the output registers (59.9 ps against 47.1); flat timing of the macro: farthest register 106.5 ps from the common mean in func (open) | tile-6, top-8 |
+| Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 51.9% routed | tile-7 |
 | Top utilization | 53% | 53.7% over the core, 16.1% over the strip | top-8 |
 | Channels | 10 um or less | 8.53 um | top-8 |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top signals on M2-M7 (748 mm of wire, 4.4 mm on M7), M8-M9 power only | tile-6, top-6 |
 | SLVT share | 35% or less | 0.57% of the macro's cells (tile 0.45%) | top-8 |
-| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | tile 0.23% at the workload (sign-off); top 0.55% VDD and 0.46% VSS at the workload (sign-off, 35.3 mW) | tile-6, top-8 |
+| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | tile 0.21% at the workload (sign-off, tile-7); top 0.55% VDD and 0.46% VSS at the workload (sign-off, 35.3 mW) | tile-7, top-8 |
 | Idle power | 15% of full load or less | 5.01% held samples, 6.15% with noise, on the final netlists | top-8 |
 | Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-8 |
 | Line and branch coverage | 90% | top 100% / 100% | sign-off `coverage` |
@@ -82,7 +86,9 @@ and is needed for the tests. Nothing else is installed.
 | `make test` | the checks that CI runs (below); ends with a line "N passed, N failed" |
 | `make tile-eco tile-abstract` | the tile to GDS through its slew and hold ECO, and its abstract for the top (one session a corner) |
 | `make top-final` | the top to GDS on the tile's abstract |
-| `make top-eco` | a slew, setup and hold ECO on the routed top, finished as the eco variant (stopped in run top-8, its incremental route did not converge) |
+| `make top-eco` | a slew, setup and hold ECO on the routed top, finished as the eco variant (stopped in run top-8, its incremental route did not converge; the cause, extraction reordering every wire, is fixed but not yet run at the top) |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`; prints each verdict (not yet run end to end) |
+| `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"; run on the tile only so far) |
 | `make scan-tile`, `make scan-top` | chain tracing, the hand-off chain file and the staggered shift simulation |
 | `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, staggered shift and capture, `scan_en` timing, the test-mode input budgets against the tile's insertion delay, parked-branch aging, flat timing in every mode and corner, idle power, shift IR |
 | `make top-ir` | the top's static IR analysis at floorplan, with estimated tile currents |
