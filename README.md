@@ -44,7 +44,7 @@ tile-6.
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
 | Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +49.7 ps (sign-off); top -48.0 ps, 62 endpoints (sign-off, func) | tile-7, top-8 |
 | Hold at FF, 8 ps | not negative | tile +6.1 ps (sign-off); top -24.5 ps in func, 44 endpoints, and -136 ps in shift around the TDR (sign-off) | tile-7, top-8 |
-| Clock within 30 ps of the common mean | every register, each corner | tile 29.4 ps sign-off skew (tile-7); top fails sign-off's port skew at the output registers (59.9 ps against 47.1); flat timing of the macro: farthest register 106.5 ps from the common mean in func (open) | tile-6, top-8 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 29.4 ps sign-off skew; top fails sign-off's port skew at the output registers (59.9 ps against 47.1); flat timing of the macro: farthest register 106.5 ps from the common mean in func (open) | tile-7, top-8 |
 | Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 51.9% routed | tile-7 |
 | Top utilization | 53% | 53.7% over the core, 16.1% over the strip | top-8 |
 | Channels | 10 um or less | 8.53 um | top-8 |
