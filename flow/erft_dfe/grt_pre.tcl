@@ -14,3 +14,11 @@ proc global_route {args} {
   }
   uplevel 1 [list ::erft_global_route {*}$args]
 }
+
+# M6 over the SRAMs
+# The SRAMs block M1 to M4, so M6 is the only horizontal layer across them.
+# With the platform's 25% derate the trial above left 7 routes on 6 tracks
+# in four gcells over the eye monitor's first SRAM, and the flow's parasitic
+# estimate then stopped the stage (EST-0005). M6 and M7 are derated by 10%
+# instead; they carried 18% and 0.9% of their tracks in that trial.
+set_global_routing_layer_adjustment M6-M7 0.10
