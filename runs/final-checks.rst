@@ -57,3 +57,25 @@ in func and on the AXI registers' tree in shift, which takes test_clk[0]
 through the AXI mux. The balancing after the tree evens out the mean of each
 clock-gate branch, not its leaves, which is the likely cause in func; the
 paths were not traced further in this run.
+
+Reset faults in the bench
+-------------------------
+
+``tests/bench/bad_reset_ready.sh`` builds the bench on the RTL and on six
+copies with a reset fault each, and runs the reset tests on them. Its first
+run after the SRAM model began to count bank enables stopped at a 25-minute
+time-out with no full result. It was run again to the end at commit 4ccfa9d
+(23 min 43 s, exit status 0):
+
+::
+
+   passes: reset_handshake (good)
+   passes: reset_handshake (good_probe)
+   passes: reset_axi (good)
+   passes: reset_core (good)
+   caught: READY one axi_clk edge late (reset_handshake)
+   caught: output register reset a cycle late (reset_handshake)
+   caught: ARM lost after a core reset (reset_handshake)
+   caught: AXI reset acting after the pin rose (reset_axi)
+   caught: READY raised after the AXI reset request (reset_handshake)
+   caught: coefficient write applied after the reset (reset_core)

@@ -587,3 +587,96 @@ checks on top-9 or top-9b. For the next run: balance the tiles' registers
 to the top's mean at global routing, where the tree's wires are known;
 find why top-9b needs more hold buffers around the SRAMs; then route top-9b
 and sign it off.
+
+Trial top-10t (to global routing)
+---------------------------------
+
+The top's flow changes below were tried through global routing on run
+top-9's floorplan and the tile of run tile-6 (build/erft_dfe_t), while the
+tile of run tile-7 was being built. Nothing here was routed in detail or
+signed off.
+
+- The top's ten chains are stitched again after the tree in runs of one
+  clock leaf (flow/common/scan_stitch.tcl). Links across leaves fell from
+  2,090 to 616.
+- 16 clusters of spare cells (128 cells) stand in the strip, their flops on
+  the top's core clock (flow/common/spares.tcl).
+- A new stage after the tree, flow/erft_dfe/clock_routed.tcl, routes the
+  design globally, then delays every leaf of core_clk and axi_clk that
+  drives registers alone, each SRAM's own clock buffer and each tile's pin
+  (counted with the abstract's insertion delay) towards one target, the
+  arrival that 90% of the top's registers reach. New buffers join the
+  global routes incrementally after each round.
+
+On run top-9's global routes, the tree left the top's branches from -54 ps
+(the ungated branch, its leaves from 747 to 879 ps) to +25 ps around
+core_clk's mean at SS, and the tiles' registers 1 to 59 ps early. The
+offsets changed little between SS and FF, so the balance is done at SS:
+
+::
+
+   Clock routed: 400 leaves of core_clk and axi_clk with 3541 registers (19 leaves with other loads left alone), target 874.1 ps
+   Clock balance: target 874.1 ps (slow), latest branch at 1002.6 ps
+   Clock balance: 551 delay buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branches at SS after the balance
+     - Mean arrival (ps)
+   * - 413 leaves, SRAMs and tiles, 10th to 90th percentile
+     - 861.1 to 892.3 (median 873.3)
+   * - latest leaf
+     - 1,002.6
+   * - tiles' registers (pin plus 235.1 ps)
+     - 864.5 to 881.5
+   * - SRAM clock pins
+     - 869.4 to 904.5
+
+Left out of the first version, the AXI registers on axi_clk missed setup
+by up to 154 ps from core_clk paths once the core leaves were later, so
+they now join the same target.
+
+Global routing stopped twice before it finished. The first route left 10
+overflow in four gcells over the eye monitor's first SRAM, where M6 is the
+only horizontal layer, and the flow's incremental route after its first
+repair stops on any overflow (``GRT-0116``). Allowed to keep it, the stage
+then stopped at the parasitic estimate (``EST-0005``). M6 and M7 are now
+derated by 10% in place of 25% (flow/erft_dfe/grt_pre.tcl), and the route
+had 0 overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-9
+     - top-10t
+   * - overflow
+     - 0
+     - 0
+   * - wire (um)
+     - 807,823
+     - 850,454
+   * - setup after the flow's repair, SS
+     - -65.1 ps (8 endpoints)
+     - -58.4 ps (11 endpoints, TNS -143.5 ps)
+   * - func hold buffers after the tree
+     - not read
+     - 4,834 (3,412 endpoints)
+   * - shift hold buffers
+     - 1,695 (from -207.8 ps)
+     - 977 (from -315.9 ps)
+   * - capture hold buffers
+     - not read
+     - 5 (from -50.7 ps)
+   * - func hold buffers at global routing
+     - 1,919
+     - 477
+
+The worst setup path is still ``ffe_valid`` into tile 7's
+``sample_valid_in``. Tile 7 sat on the mean already in top-9, so the
+balance does not move it, and the miss is the path itself.
+
+The func hold repair after the tree ran before the balance moved the clock,
+and took 4,834 buffers. flow/erft_dfe/cts_post.tcl now repairs setup only
+there and leaves func hold to global routing.
