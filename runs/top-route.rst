@@ -678,5 +678,7 @@ The worst setup path is still ``ffe_valid`` into tile 7's
 balance does not move it, and the miss is the path itself.
 
 The func hold repair after the tree ran before the balance moved the clock,
-and took 4,834 buffers. flow/erft_dfe/cts_post.tcl now repairs setup only
-there and leaves func hold to global routing.
+and took 4,834 buffers. Repairing setup only there and leaving func hold to
+global routing, after the balance, is the next change to try. A trial of it
+was started and stopped unfinished to free the machine for the detailed
+route of run top-10, so the flow still repairs hold after the tree.

@@ -503,12 +503,8 @@ repair_design -verbose
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Setup only: func hold is repaired at global routing, once the clock has
-# been balanced again on routed wires (clock_routed.tcl). Repaired here too,
-# on the trial of run top-10, func hold took 4,834 buffers before that
-# balance moved the clock, and global routing 477 more.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing_helper -setup -max_buffer_percent 40
+repair_timing_helper -max_buffer_percent 40
 
 set result [catch {detailed_placement} message]
 if {$result != 0} {
