@@ -682,3 +682,76 @@ and took 4,834 buffers. Repairing setup only there and leaving func hold to
 global routing, after the balance, is the next change to try. A trial of it
 was started and stopped unfinished to free the machine for the detailed
 route of run top-10, so the flow still repairs hold after the tree.
+
+Run top-10 (to global routing, then detailed routing)
+-----------------------------------------------------
+
+Run top-10 is the top on the tile of run tile-7, built from an empty build
+folder with the flow of the trial above (the routed clock balance with the
+AXI registers, the restitched chains, the spare cells and the M6 derate).
+The repair after the tree still repairs func hold.
+
+The larger tile gives a die of 671.1 x 229.2 um (153,834 um2, against the
+specification's goal of at most 170,000 um2) with channels of 7.99 um. At
+global routing the top stands at 53.6% over its core and 15.7% over the
+strip (scripts/check_floorplan.py).
+
+::
+
+   Scan reorder: 3631 flops; links across clock leaves 2077 before, 577 after; 37 link buffers left unloaded and removed.
+   Clock routed: 392 leaves of core_clk and axi_clk with 3548 registers (19 leaves with other loads left alone), target 846.9 ps
+   Clock balance: 607 delay buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branches at SS after the routed balance
+     - Mean arrival (ps)
+   * - 405 leaves, SRAMs and tiles, 10th to 90th percentile
+     - 836.2 to 866.9 (median 845.3)
+   * - latest leaf
+     - 1,011.4
+   * - tiles' registers (pin plus 243.2 ps)
+     - 839.4 to 857.1
+   * - SRAM clock pins
+     - 836.2 to 909.4 (capture SRAM 2 the latest)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-9
+     - top-10
+   * - overflow at global routing
+     - 0
+     - 0
+   * - wire at global routing (um)
+     - 807,823
+     - 863,700
+   * - setup after the flow's repair, SS
+     - -65.1 ps (8 endpoints)
+     - -28.0 ps (9 endpoints, TNS -76.1 ps)
+   * - func hold buffers after the tree
+     - not read
+     - 4,954 (3,100 endpoints)
+   * - shift hold buffers
+     - 1,695 (from -207.8 ps)
+     - 1,547 (from -261.1 ps at FF)
+   * - capture hold buffers
+     - not read
+     - 2
+   * - func hold buffers at global routing
+     - 1,919
+     - 12
+   * - hold buffers in all
+     - not read
+     - 6,515 (top-8: 8,627)
+
+The worst setup endpoint is still tile 7's ``sample_valid_in``, from
+``ffe_valid``. In the trial's database a scratch report of that path showed
+five buffers from the port to tile 7 (about 300 ps at SS) and 21.8 ps of
+setup at the tile pin, with the budget counted from the top's late mean
+arrival and the tile pin taken early, so the OCV derate counts on both
+trees. The same report showed hold from core_clk into the AXI registers at
+FF short by 23.8 ps, with axi_clk's capture 130 ps after core_clk's launch:
+the balance is done at SS, and the two trees do not scale alike.
