@@ -748,8 +748,8 @@ strip (scripts/check_floorplan.py).
      - 6,515 (top-8: 8,627)
 
 The worst setup endpoint is still tile 7's ``sample_valid_in``, from
-``ffe_valid``. In the trial's database a scratch report of that path showed
-five buffers from the port to tile 7 (about 300 ps at SS) and 21.8 ps of
+``ffe_valid``. In the trial's database a scratch report of that path (a new global route in a session of its own) showed
+six buffers from the port to tile 7 (308 ps at SS) and 21.8 ps of
 setup at the tile pin, with the budget counted from the top's late mean
 arrival and the tile pin taken early, so the OCV derate counts on both
 trees. The same report showed hold from core_clk into the AXI registers at
