@@ -18,7 +18,7 @@ for inst in cells:
     if swapped >= wanted:
         break
     name = inst.getMaster().getName()
-    if name.endswith("_SL"):
+    if name.endswith("_SL") or inst.isDoNotTouch():
         continue
     slvt = masters.get(name.rsplit("_", 1)[0] + "_SL")
     if slvt is not None and inst.swapMaster(slvt):
