@@ -747,6 +747,31 @@ strip (scripts/check_floorplan.py).
      - not read
      - 6,515 (top-8: 8,627)
 
+A scratch report of every register's clock arrival on the stage's database
+(a new global route in a session of its own, func SDC, latest arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - top core_clk registers, mean (5th to 95th percentile)
+     - within 30 ps of that mean
+     - axi_clk registers, mean
+     - tiles' registers
+   * - SS
+     - 845.7 ps (823.9 to 894.8)
+     - 91.4%
+     - 846.2 ps
+     - 843 to 871 ps
+   * - FF
+     - 489.9 ps (474.3 to 535.1)
+     - 92.5%
+     - 530.1 ps
+     - 487 to 500 ps
+
+In top-9 the same report had the tiles 1 to 59 ps early at SS. The AXI
+registers are 40 ps late at FF while on the mean at SS.
+
 The worst setup endpoint is still tile 7's ``sample_valid_in``, from
 ``ffe_valid``. In the trial's database a scratch report of that path (a new global route in a session of its own) showed
 six buffers from the port to tile 7 (308 ps at SS) and 21.8 ps of
