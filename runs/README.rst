@@ -215,6 +215,26 @@ taps included.
      - not run
      - 5,009.6 placed
      - 53.1% placed
+   * - top-10t
+     - erft_dfe
+     - global routing (trial on top-9's floorplan and tile-6)
+     - -58.4 (flow)
+     - -143.5 (flow)
+     - +20.0 (flow)
+     - 0
+     - not run
+     - 5,916.7
+     - not read
+   * - top-10
+     - erft_dfe
+     - global routing, on tile-7
+     - -28.0 (flow)
+     - -76.1 (flow)
+     - +20.0 (flow)
+     - 0
+     - not run
+     - 5,963.3
+     - 53.6%
 
 Records
 -------
