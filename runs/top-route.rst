@@ -780,3 +780,30 @@ arrival and the tile pin taken early, so the OCV derate counts on both
 trees. The same report showed hold from core_clk into the AXI registers at
 FF short by 23.8 ps, with axi_clk's capture 130 ps after core_clk's launch:
 the balance is done at SS, and the two trees do not scale alike.
+
+Detailed routing of run top-10 was started from that database, at 12
+threads, by the flow's own route targets. It had not finished when the
+session's landing time came and was stopped during its fifth iteration, so
+there is no routed database, GDS or sign-off of top-10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - top-8
+     - 27,166
+     - 6,178
+     - 5,058
+     - 230
+     - 3
+   * - top-10
+     - 26,674
+     - 6,237
+     - 5,204
+     - 295
+     - 55 at 80% of the pass, stopped
