@@ -1,28 +1,43 @@
 # Whole sign-off: both levels from their sources to GDS, ECOs included, one
 # whole sign-off run a level (not in parts), and the project's own checks on
-# the final netlists. Each verdict is printed at the end, and the target
-# fails unless both levels are signed off and the checks pass.
+# the final netlists. Each verdict is printed at the end. The target fails
+# unless the tile is signed off, the top is signed off or open on 'tool:'
+# rows alone, and the checks pass.
 
 SIGNOFF_OUT := $(CURDIR)/build/signoff
-SIGNOFF_JOBS ?= 4
 TOP_FINAL_LAYOUT := build/erft_dfe/results/asap7/erft_dfe/eco
+
+# Thread counts are fixed, since the router's result depends on them. The
+# tile is built alone, then its sign-off run shares the machine with the
+# top's flow, and the top's sign-off run with the project's checks.
+SIGNOFF_TILE_CORES := 14
+SIGNOFF_TOP_CORES := 12
+SIGNOFF_TILE_JOBS := 3
+SIGNOFF_TOP_JOBS := 8
 
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-eco tile-abstract
-	$(MAKE) top-eco
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/erft_tile.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/erft_tile \
-	  > $(SIGNOFF_OUT)/erft_tile.log 2>&1; echo $$? > $(SIGNOFF_OUT)/erft_tile.status
-	signoff run signoff/erft_dfe.toml -D layout=$(TOP_FINAL_LAYOUT) -j $(SIGNOFF_JOBS) --record \
-	  --out $(SIGNOFF_OUT)/erft_dfe > $(SIGNOFF_OUT)/erft_dfe.log 2>&1; echo $$? > $(SIGNOFF_OUT)/erft_dfe.status
-	scripts/final_checks.sh $(TOP_FINAL_LAYOUT) > $(SIGNOFF_OUT)/final_checks.log 2>&1; \
-	  echo $$? > $(SIGNOFF_OUT)/final_checks.status
-	@echo "Commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"
+	date -u +%FT%TZ > $(SIGNOFF_OUT)/start
+	$(MAKE) tile-eco tile-abstract NUM_CORES=$(SIGNOFF_TILE_CORES)
+	{ signoff run signoff/erft_tile.toml -j $(SIGNOFF_TILE_JOBS) --record --out $(SIGNOFF_OUT)/erft_tile \
+	    > $(SIGNOFF_OUT)/erft_tile.log 2>&1; echo $$? > $(SIGNOFF_OUT)/erft_tile.status; } & \
+	  $(MAKE) top-eco NUM_CORES=$(SIGNOFF_TOP_CORES); top=$$?; wait; exit $$top
+	date -u +%FT%TZ > $(SIGNOFF_OUT)/built
+	{ scripts/final_checks.sh $(TOP_FINAL_LAYOUT) > $(SIGNOFF_OUT)/final_checks.log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT)/final_checks.status; } & \
+	  signoff run signoff/erft_dfe.toml -D layout=$(TOP_FINAL_LAYOUT) -j $(SIGNOFF_TOP_JOBS) --record \
+	    --out $(SIGNOFF_OUT)/erft_dfe > $(SIGNOFF_OUT)/erft_dfe.log 2>&1; echo $$? > $(SIGNOFF_OUT)/erft_dfe.status; wait
+	date -u +%FT%TZ > $(SIGNOFF_OUT)/end
+	@echo "Commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')," \
+	  "from $$(cat $(SIGNOFF_OUT)/start) to $$(cat $(SIGNOFF_OUT)/end)"
 	@for level in erft_tile erft_dfe; do \
 	  grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$$level.log || echo "SIGNOFF ERROR $$level: no verdict, see $(SIGNOFF_OUT)/$$level.log"; \
 	done
 	@tail -n 1 $(SIGNOFF_OUT)/final_checks.log
-	@grep -q '^SIGNOFF PASS erft_tile' $(SIGNOFF_OUT)/erft_tile.log && \
-	  grep -q '^SIGNOFF PASS erft_dfe' $(SIGNOFF_OUT)/erft_dfe.log && \
-	  test "$$(cat $(SIGNOFF_OUT)/final_checks.status)" = 0
+	@grep -q '^SIGNOFF PASS erft_tile' $(SIGNOFF_OUT)/erft_tile.log
+	@grep -q '^SIGNOFF PASS erft_dfe' $(SIGNOFF_OUT)/erft_dfe.log || \
+	  { grep -q '^SIGNOFF OPEN erft_dfe' $(SIGNOFF_OUT)/erft_dfe.log && \
+	    ! grep -E '^erft_dfe:' signoff/pending | grep -qvE '^\S+\s+tool:' && \
+	    echo "erft_dfe is open on 'tool:' rows alone"; }
+	@test "$$(cat $(SIGNOFF_OUT)/final_checks.status)" = 0

@@ -45,6 +45,9 @@ step capture tests/scan/run_capture.py --level erft_dfe --chains build/scan/erft
 step scan_enable python3 scripts/scan_enable_timing.py --tile-netlist $tile/6_final.v --tile-spef $tile/6_final.spef \
     --top-netlist $top/6_final.v --top-spef $top/6_final.spef --out build/scan_enable/final
 
+# Memory BIST through the TDR, passing and with a stuck bit in macro 1
+step bist tests/bist/run_bist.py --top-netlist $top/6_final.v --tile-netlist $tile/6_final.v --out build/bist/final
+
 # Test-mode input budgets of groups 1 to 3 against the tile's insertion delay,
 # where sign-off's sdc check reads the ideal edge (signoff/pending)
 step tile_insertion python3 scripts/check_tile_insertion.py
