@@ -107,14 +107,11 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(TILE_FINAL_STAMP)
 .PHONY: tile-eco
 tile-eco: $(TILE_ECO_RESULTS)/6_final.gds
 
-$(TILE_ECO_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/5_route.odb $(TILE_ECO_STAMP)
+$(TILE_ECO_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_route.odb $(TILE_ECO_STAMP)
 	rm -f $@
-	ECO_RESULTS=$(TILE_ECO_RESULTS) ECO_HOLD_MARGIN=6 ECO_DESIGN=1 ECO_SETUP=0 ECO_REROUTE_ALL=1 \
+	ECO_RESULTS=$(TILE_ECO_RESULTS) ECO_HOLD_MARGIN=6 ECO_DESIGN=1 ECO_SETUP=0 \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
-
-$(TILE_ECO_RESULTS)/5_route.odb: $(TILE_ECO_RESULTS)/5_1_grt.odb
-	$(TILE_ORFS) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/5_route.odb $(TILE_FINAL_STAMP)
 	$(TILE_ORFS) FLOW_VARIANT=eco do-finish

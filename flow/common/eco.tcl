@@ -3,9 +3,8 @@
 # Reads the flow's routed database, extracts it, and repairs what remains:
 # slew and capacitance (ECO_DESIGN), setup (ECO_SETUP), then hold. Only new
 # and resized cells move, and only the nets whose pins changed or moved are
-# routed again, or with ECO_REROUTE_ALL every net from its global route by the
-# flow's detailed routing. The result is a database of the eco variant, which
-# the flow then finishes and streams out as usual.
+# routed again. The result is a database of the eco variant, which the flow
+# then finishes and streams out as usual.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -64,14 +63,9 @@ foreach inst [$block getInsts] {
 }
 
 # Setup, then hold with delay cells, the other cells fixed in place
-# With ECO_REROUTE_ALL every signal net is routed again from new global
-# routes.
-set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
 remove_fillers
 source $::env(FASTROUTE_TCL)
-if {!$reroute_all} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 if {$::env(ECO_DESIGN)} {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
 }
@@ -96,7 +90,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires, or every net
+# Nets whose pins changed or moved lose their wires
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -109,13 +103,6 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-if {$reroute_all} {
-  foreach net [$block getNets] {
-    if {!([$net isSpecial] || [$net getSigType] in {POWER GROUND})} {
       dict set touched [$net getName] $net
     }
   }
@@ -134,17 +121,68 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $new_cells cells added, [dict size $touched] nets to route again"
 
-# With every net to route again, the flow's own detailed routing takes over
-# from the global routes, so that the wires come out as in the base run.
-# Run tile-6's ECO routed here left three M2 wires that the GDS lost.
-if {$reroute_all} {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  write_db $out/5_1_grt.odb
-  write_sdc -no_timestamp $out/5_1_grt.sdc
-  exit
-}
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# Detailed routing, one pass at a time. The stock schedule's first three
+# passes each sweep the whole die, since on a routed database they route
+# only the nets without wires but still visit every region (40 minutes a
+# pass on the tile at 2 threads). One such pass is taken here, then passes
+# that repair only around markers, as the stock schedule's from its fourth.
+# A routed database read back shows about 230 M1 and M2 spacing markers that
+# its own route did not have, so the repair passes are needed even for an
+# unchanged layout.
+proc route_eco {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -single_step_dr
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  foreach {drc_cost fixed_cost} {8 16 16 24} {
+    foreach offset {0 -1 -2 -3 -4 -5 -6} {
+      drt::step_dr 7 $offset 8 $drc_cost 32 $fixed_cost 0.95 0 0
+    }
+  }
+  drt::step_end
+}
+
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not
+# touch, whose old wire then blocks its only access. That net loses its wire
+# too and the route starts again, a few times at most.
+set retries 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch route_eco message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![llength $pins] || [incr retries] > 4} {
+    error "ECO route stopped: $message"
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ ""} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO route stopped at $pin, which names no connected pin"
+    }
+    set net [$iterm getNet]
+    puts "ECO: $pin has no access point, so [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "ECO: routed after $retries restarts"
+set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+if {![file exists $drc_report]} {
+  error "ECO route wrote no $drc_report"
+}
+set report [open $drc_report]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$markers > 0} {
+  error "ECO route left $markers violations, see $drc_report"
+}
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
 }
