@@ -110,10 +110,21 @@ foreach {west east} $columns {
   set x [expr {$x + [width_of [lindex $west 0]]}]
   lappend channels [list $x [expr {$x + $channel}]]
   set x [expr {$x + $channel}]
-  set y $sram_bottom
+  # Stacked SRAMs stand a halo apart. Abutted, the upper one's lowest pin
+  # (rd_out[0] on M4, at the shared edge) broke M4 spacing to the lower one,
+  # the one router marker left in runs top-6 to top-10.
+  set gap [snap_up $halo $track_grid]
+  set stack [expr {([llength $east] - 1) * $gap}]
+  foreach inst $east {
+    set stack [expr {$stack + [height_of $inst]}]
+  }
+  set y [expr {floor(($core_top - $halo - $stack) / $track_grid + 1e-9) * $track_grid}]
+  if {$y < $tile_top + $halo - 1e-6} {
+    utl::error FLW 15 "The strip is too short for the stacked SRAMs and their halos"
+  }
   foreach inst $east {
     place_fixed $inst $x $y R0
-    set y [expr {$y + [height_of $inst]}]
+    set y [expr {$y + [height_of $inst] + $gap}]
   }
   set x [expr {$x + [width_of [lindex $east 0]] + 2 * $halo}]
   puts [format "SRAM channel %.3f um for %d inputs" $channel $inputs]
