@@ -79,3 +79,35 @@ time-out with no full result. It was run again to the end at commit 4ccfa9d
    caught: AXI reset acting after the pin rose (reset_axi)
    caught: READY raised after the AXI reset request (reset_handshake)
    caught: coefficient write applied after the reset (reset_core)
+
+Memory BIST through the TDR on gate-level netlists
+--------------------------------------------------
+
+``tests/bist/run_bist.py`` builds the bench with Verilator on the top's
+netlist, every tile instance from the tile's final netlist and zero-delay
+cell models from the typical Liberty, and runs ``+test=mbist`` and
+``+test=mbist_fault +sram_fault=1:90:77:1``. The bench starts and reads the
+BIST only through the TDR's select, capture, shift and update strobes on
+TCK, beside ``tdr_rst_n``. It was run on a netlist written from run top-10's
+global-route database (the final netlist's structure without the later hold
+buffers) and on run tile-7's final tile netlist:
+
+::
+
+   build: 511 s with 4 jobs, largest process 3.0 GB
+   mbist (+test=mbist): PASS, DONE and PASS read through the TDR within 2807 core_clk cycles of the update (43 s)
+   mbist_fault (+test=mbist_fault +sram_fault=1:90:77:1): PASS, FAIL 00010 read through the TDR within 2930 core_clk cycles, bit 77 of word 90 in macro 1 stuck at 1 (5 s)
+   bist: PASS, 2 of 2 runs passed (566 s)
+
+Its bad input, ``tests/bist/bad_bist.sh``, ties the D pin of
+``u_mbist.fail[1]`` low in a copy of that netlist, and the fault run then
+fails as it must:
+
+::
+
+   caught: macro 1 never flagged (mbist_fault (+test=mbist_fault +sram_fault=1:90:77:1): FAIL, ERROR cycle 3249: BIST status 00000111 with a stuck bit in macro 1, expected running (00000001) or 00010011 (5 s))
+   caught: no tile netlist
+
+Only macro 1 is faulted, so the other four macros' FAIL bits are not shown
+to reach the TDR. The step is now part of ``scripts/final_checks.sh``. Its
+run on run top-10's final netlist is in the section below if it finished.

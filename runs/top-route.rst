@@ -807,3 +807,108 @@ there is no routed database, GDS or sign-off of top-10:
      - 5,204
      - 295
      - 55 at 80% of the pass, stopped
+
+Run top-10, detailed routing to the end
+---------------------------------------
+
+Detailed routing of top-10 was started again from its global-route
+database, at 12 threads, by the flow's own route targets. The first try this
+way was killed by the kernel's out-of-memory handler in its third pass, when
+two routing probes of the tile (about 10 GB each, runs/eco.rst) and a
+sign-off run of the tile shared the machine with it (29.5 GB at its peak).
+The second try ran alone and finished in 8,482 s (2 h 21 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7 to 63
+   * - markers
+     - 26,674
+     - 6,237
+     - 5,204
+     - 295
+     - 21
+     - 14
+     - 14
+     - 1
+
+The one marker left is top-6 to top-8's, M4 spacing at the shared edge of
+the two stacked eye-monitor SRAMs:
+
+::
+
+   violation type: Metal Spacing
+   	srcs: inst:u_eye_monitor.g_bank\[0\].u_sram.macro net:u_eye_monitor.g_bank\[1\].g_counter\[0\].carry\[1\]
+   	bbox = (102.9760, 184.1280) - (103.0000, 184.1760) on Layer M4
+
+The two SRAMs abutted (bank 0 from y = 142.128 to 184.128 um, bank 1 from
+184.128 up), and the net is bank 1's rd_out[0], whose pin is the lowest on
+its west edge, right at that shared edge. No cell stands there. The
+floorplan now places stacked SRAMs a halo (2.016 um) apart, so that the pin
+has room. That change has been checked at floorplan only.
+
+The database was finished and streamed out by the flow's own targets
+(``do-finish do-gds``). Its sign-off was run in two parts side by side, all
+checks but drc in one (build/sig_top10) and drc in the other
+(build/sig_top10_drc), with scripts/final_checks.sh beside them. The ECO was
+started on the routed database at the same time, at 6 threads, and was
+killed by the out-of-memory handler during its first routing pass, so
+top-10 has no ECO. Sign-off of the routed top without its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-8
+     - top-10
+   * - setup, func and mbist, SS
+     - -48.0 ps, 62 endpoints
+     - -89.6 ps, 70 endpoints, 1.035 ns in all
+       (``u_adapt.g_total[1].term[73]`` to ``u_adapt.nonzero[1]``)
+   * - hold, func, SS / TT / FF
+     - -12.0 / -5.7 / -24.5 ps
+     - -35.3 / -33.0 / -28.7 ps, 27 / 39 / 56 endpoints (capture SRAM 2's
+       ``wd_in`` from ``u_capture.stage2_data``)
+   * - hold, shift, SS / TT / FF
+     - -160 / -121 / -136 ps
+     - -163.0 / -93.8 / -52.8 ps, 54 / 68 / 129 endpoints
+       (``u_axi_regs.w_data[10]`` to the TDR's ``shift_register[5]`` SI)
+   * - hold, capture, FF
+     - as shift
+     - -72.7 ps, 151 endpoints (``u_state_loop.tile_state[8]`` to tile 2's
+       ``state_in[0]``)
+   * - data-pin slew, SS
+     - 13 pins, worst 638 ps
+     - 39 pins, worst 685.2 ps at ``u_adapt.g_total[0].term[57]`` D (2 pins
+       at TT and FF)
+   * - clock-pin slew, TT
+     - 115.6 ps, 24 pins
+     - 133.5 ps at ``u_axi_regs.request_data[0]``, 17 of 3,658 pins
+   * - port-register skew, FF
+     - 49.2 ps
+     - 48.5 ps against 47.1 (``fec_symbol[7]``, 12 of 97)
+   * - design, bench, coverage, mutants, gatesim, equiv, rtl, structure,
+       crossings, placement, macros, grid, parasitics, corners, power, ir,
+       lvs, constrained, exceptions
+     - pass
+     - pass
+
+The hold misses in shift have a plain cause in the report. In shift the TDR
+takes test_clk[0] through a chain of 44 balance buffers
+(``clock_tree_balance_2_*``, 0.92 ns at SS at the TDR), and the AXI registers take it through the
+AXI clock mux without them (0.67 ns), and the scan link between them has no
+hold buffer left. The repair in shift after the tree had ended at +20.2 ps
+at SS, on placement estimates, so the buffers of that link were either
+never needed then or taken out later, and this has not been traced yet. The
+setup miss is inside the adaptation's sum over tile 7's statistics, as in
+top-8, and its data pins also carry the worst slew, which the ECO's slew
+repair acts on first.
+

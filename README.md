@@ -10,31 +10,32 @@ south edge and the top (`erft_dfe`) holds the word-level prefix tree, the state
 loop, LMS adaptation, an AXI4-Lite register file, a capture buffer and an eye
 monitor in five SRAMs, memory BIST and a test data register.
 
-![Routed tile](runs/img/tile-route.png)
+![Routed macro](runs/img/top-route.png)
 
-The routed tile of run tile-7 after its ECO (76.7 x 113.9 um), drawn by flow/common/route_image.tcl without the supply nets.
+The routed macro of run top-10 (671.1 x 229.2 um) with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
 
 **Status: not signed off.** Both levels reach GDS. The tile (run tile-7,
-after its ECO) passes its whole sign-off run (`SIGNOFF PASS erft_tile: 27
-passed`) at 51.9% utilization. The last routed top (run top-8, built on the
-tile of run tile-6) routed with one router marker left, and its whole
-sign-off run ends `SIGNOFF OPEN`: 24 checks pass, including DRC, LVS, IR,
-power and the bench on the final netlist, and slack, clocks, electrical,
-routing and sdc stand open in signoff/pending with their figures
-(runs/top-route.rst). The sdc rows are sign-off's own ('tool:', below). The
-RTL was frozen at commit ea7f29c and changed since for two design review cases
-only (doc/specification.rst, "RTL freeze"). Each figure below names the run
-that made it (runs/README.rst).
+after its ECO) passes its whole sign-off run (`SIGNOFF PASS erft_tile: 28
+passed`, run again on the same database in this session) at 51.9%
+utilization.
+The top of run top-10, on that tile, routed with one router marker left. Its
+sign-off, run in two parts (all checks but drc, and drc), passes design,
+bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings,
+placement, macros, grid, parasitics, corners, power, ir, lvs, constrained and
+exceptions, and stands open on slack, clocks, electrical, routing and sdc
+(signoff/pending, runs/top-route.rst). The sdc rows are sign-off's own
+('tool:', below). Run top-10 has no ECO: the stage was stopped by the
+machine's memory limit while it ran beside the sign-off. `make signoff`,
+which builds both levels from a clean checkout with their ECOs and signs
+them off, has not been run end to end, since it takes about 6 hours here.
+The RTL was frozen at commit ea7f29c and changed since for two design review
+cases only (doc/specification.rst, "RTL freeze"). Each figure below names the
+run that made it (runs/README.rst).
 
-The top's flow has changed since top-8, and the changes have been taken only
-through global routing (runs top-9 and top-10, runs/top-route.rst). A band of
-three rows under the tiles holds a buffer for every sample port, the test
-modes get a hold repair of their own after the clock tree, each SRAM gets a
-clock buffer of its own, the top's chains are restitched by clock leaf, and a
-stage after the tree balances every leaf, SRAM and tile to one target on
-global-route parasitics. None of this has been routed in detail or signed
-off yet, so the top's figures below are still top-8's, on the tile of run
-tile-6.
+Since run top-10 the flow has two changes that no top run has taken yet: the
+ECO routes only the nets that it changed, to no marker (runs/eco.rst), and
+the two stacked eye-monitor SRAMs stand 2.016 um apart, which removes the
+cause of the router marker.
 
 ## Targets and measured results
 
@@ -42,17 +43,17 @@ tile-6.
 |---|---|---|---|
 | Throughput | 48 symbols per cycle (51 GBd) | 48 | bench `workload` |
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
-| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +49.7 ps (sign-off); top -48.0 ps, 62 endpoints (sign-off, func) | tile-7, top-8 |
-| Hold at FF, 8 ps | not negative | tile +6.1 ps (sign-off); top -24.5 ps in func, 44 endpoints, and -136 ps in shift around the TDR (sign-off) | tile-7, top-8 |
-| Clock within 30 ps of the common mean | every register, each corner | tile 29.4 ps sign-off skew; top fails sign-off's port skew at the output registers (59.9 ps against 47.1); flat timing of the macro: farthest register 106.5 ps from the common mean in func (open) | tile-7, top-8 |
+| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +49.7 ps (sign-off); top -89.6 ps, 70 endpoints, in the adaptation's sums (sign-off, func and mbist, no ECO) | tile-7, top-10 |
+| Hold at FF, 8 ps | not negative | tile +6.1 ps (sign-off); top -28.7 ps in func (56 endpoints), -52.8 ps in shift and -72.7 ps in capture (sign-off, no ECO); at SS shift reads -163.0 ps at a scan link into the TDR | tile-7, top-10 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 29.4 ps sign-off skew; top fails sign-off's port skew at the output registers (48.5 ps against 47.1 at FF, 12 of 97); flat timing of the macro not yet run on top-10 (top-8: farthest register 106.5 ps from the common mean) | tile-7, top-10, top-8 |
 | Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 51.9% routed | tile-7 |
-| Top utilization | 53% | 53.7% over the core, 16.1% over the strip | top-8 |
-| Channels | 10 um or less | 8.53 um | top-8 |
+| Top utilization | 53% | 53.6% over the core, 15.7% over the strip (final database) | top-10 |
+| Channels | 10 um or less | 7.99 um | top-10 |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top signals on M2-M7 (748 mm of wire, 4.4 mm on M7), M8-M9 power only | tile-6, top-6 |
-| SLVT share | 35% or less | 0.57% of the macro's cells (tile 0.45%) | top-8 |
+| SLVT share | 35% or less | 0.80% of the macro's 305,793 cells | top-10 |
 | Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | tile 0.21% at the workload (sign-off, tile-7); top 0.55% VDD and 0.46% VSS at the workload (sign-off, 35.3 mW) | tile-7, top-8 |
 | Idle power | 15% of full load or less | 5.01% held samples, 6.15% with noise, on the final netlists | top-8 |
-| Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-8 |
+| Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-10 |
 | Line and branch coverage | 90% | top 100% / 100% | sign-off `coverage` |
 
 Open work is listed in signoff/pending. Checks that this README claims were run
@@ -86,11 +87,11 @@ and is needed for the tests. Nothing else is installed.
 | `make test` | the checks that CI runs (below); ends with a line "N passed, N failed" |
 | `make tile-eco tile-abstract` | the tile to GDS through its slew and hold ECO, and its abstract for the top (one session a corner) |
 | `make top-final` | the top to GDS on the tile's abstract |
-| `make top-eco` | a slew, setup and hold ECO on the routed top, finished as the eco variant (stopped in run top-8, its incremental route did not converge; the cause, extraction reordering every wire, is fixed but not yet run at the top) |
-| `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`; prints each verdict (not yet run end to end) |
+| `make top-eco` | a slew, setup and hold ECO on the routed top that routes only the nets it changed, finished as the eco variant (converges on the tile, runs/eco.rst; not yet run to the end at the top) |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`; the tile's sign-off runs beside the top's flow and the checks beside the top's sign-off, at fixed thread counts; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks pass (not yet run end to end) |
 | `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"; run on the tile only so far) |
 | `make scan-tile`, `make scan-top` | chain tracing, the hand-off chain file and the staggered shift simulation |
-| `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, staggered shift and capture, `scan_en` timing, the test-mode input budgets against the tile's insertion delay, parked-branch aging, flat timing in every mode and corner, idle power, shift IR |
+| `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, staggered shift and capture, memory BIST through the TDR on both final netlists, `scan_en` timing, the test-mode input budgets against the tile's insertion delay, parked-branch aging, flat timing in every mode and corner, idle power, shift IR |
 | `make top-ir` | the top's static IR analysis at floorplan, with estimated tile currents |
 | `make xcheck` | the four-state Icarus power-up run |
 | `python3 model/erft_model.py --self-test` | the reference model's own check |
@@ -117,7 +118,8 @@ The checks that need both routed levels (`scripts/final_checks.sh`: flat
 timing, idle power, shift IR) take longer than CI allows and are not in it.
 Their bad-input tests (`tests/timing/bad_flat.sh`, `tests/power/bad_input.sh`,
 `tests/bench/bad_input.sh`) were run by hand, as runs/interim-checks.rst
-records.
+records, and so was `tests/bist/bad_bist.sh` for the BIST run
+(runs/final-checks.rst).
 
 build/ holds everything that is built. Results follow from the committed files
 alone.
