@@ -81,7 +81,8 @@ that covers it. The last column says where that test or run stands.
        clock, and the other domain reads that state as a timed path.
      - Bench reset run with ``core_rst_n`` asserted in every core_clk phase of
        an AXI write. Reset structure in sign-off's crossings check.
-     - bench run ``reset_core`` passes; the crossings check needs the final netlist and is open
+     - bench run ``reset_core`` passes, and sign-off's crossings check passes
+       on the final top of run top-10 (16 of 16 items), closed
    * - R7
      - A registered scan port in group 0 feeding a chain in group 2 is loaded
        in the same shift cycle, so the chain is one bit short, and static
@@ -92,10 +93,10 @@ that covers it. The last column says where that test or run stands.
        proved multicycle.
      - Staggered chain simulation of every chain on the final netlists, with
        the expected lengths.
-     - passes on the routed tile (run tile-5, 10 of 10 chains) and on the
-       placed top with the routed tile (90 of 90 chains, test clocks a quarter
-       period apart); the top's final netlist does not exist yet, open
-       (runs/top-route.rst)
+     - passes on the final netlists of run top-10 and run tile-7: 90 of 90
+       chains of 363 to 374 flops flushed with the test clocks a quarter
+       period apart, and capture with ``scan_en`` in its quiet interval
+       (scripts/final_checks.sh), closed
    * - R8
      - With one bump per 4,050 um2 per rail and tiles near 2 W/mm2, a split of
        1.6% top and 0.8% tile starves the top.
@@ -106,9 +107,10 @@ that covers it. The last column says where that test or run stands.
      - Top IR analysis at floorplan with estimated tile currents
        (``make top-ir``). Sign-off ``ir`` at both levels on the first routed
        layouts.
-     - tile sign-off ``ir`` passes at 0.27% (run tile-5); the floorplan's
-       11% to 13% at the SRAMs was traced to a solver fault (a no-load solve
-       reads the same); the top is not routed, open (runs/top-route.rst)
+     - sign-off ``ir`` passes at both levels: tile 0.21% (run tile-7), top
+       0.45% on VDD and 0.56% on VSS at the workload (run top-10, routed);
+       shift IR passed on run top-8's final netlists (runs/final-checks.rst),
+       closed
    * - R9
      - The planned cell areas lie below what the kit allows (a scan flop is
        0.3645 um2), so the tile and die were too small.
@@ -117,9 +119,9 @@ that covers it. The last column says where that test or run stands.
        with the channel width as the free variable for the top's 53%.
      - Placed cell areas and both utilization figures at both levels
        (scripts/check_floorplan.py).
-     - tile 74.2 x 111.3 um at 52.0% placed and 58.6% routed (run tile-5);
-       top 55.4% after the clock tree against 53%, strip 17.2% (run top-4),
-       open
+     - tile 76.7 x 113.9 um at 51.9% routed (run tile-7); top 53.6% over
+       its core and 15.7% over the strip on its final database (run top-10),
+       closed
 
 R4 was raised by three reviewers and is listed once. No finding eased a
 requirement.
@@ -151,9 +153,10 @@ the design as it stood, and the design was changed only where that failed.
        allowance: the review's example (core reset register to the AXI state
        register) had +8.4 ps of hold and -31.6 ps with 40 ps of skew, and
        the allowance cost 148 hold buffers. Sign-off ``slack`` on the top.
-     - fixed in the constraints; on the routed top (run top-8) func still
-       misses setup by 48.0 ps and hold by 24.5 ps, and capture misses hold
-       on the TDR's paths (runs/top-route.rst), open
+     - fixed in the constraints; on the routed top of run top-10, without
+       its ECO, func misses setup by 89.6 ps and hold by 35.3 ps (SS), and
+       shift and capture miss hold on a scan link into the TDR by up to
+       163.0 ps (runs/top-route.rst), open
    * - S2
      - Idle lanes park the gated clock branches for years while the running
        ones toggle, and bias temperature instability then skews them apart

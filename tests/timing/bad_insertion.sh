@@ -58,6 +58,6 @@ copy missing
 rm $work/missing/erft_tile_typical.latency
 expect "a missing latency file" "FAIL: no insertion delay read" $work/missing
 
-sed 's/^set tile_insertion_max 236$/&\nset tile_insertion_max 1000/' constraints/erft_dfe/shift.sdc > $work/twice.sdc
+sed 's/^set tile_insertion_max [0-9]*$/&\nset tile_insertion_max 1000/' constraints/erft_dfe/shift.sdc > $work/twice.sdc
 expect "a constant set twice" "FAIL: twice.sdc: 2 settings of tile_insertion_max" $abstract $work/twice.sdc
 exit $status

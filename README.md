@@ -51,7 +51,7 @@ cause of the router marker.
 | Channels | 10 um or less | 7.99 um | top-10 |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top signals on M2-M7 (748 mm of wire, 4.4 mm on M7), M8-M9 power only | tile-6, top-6 |
 | SLVT share | 35% or less | 0.80% of the macro's 305,793 cells | top-10 |
-| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | tile 0.21% at the workload (sign-off, tile-7); top 0.55% VDD and 0.46% VSS at the workload (sign-off, 35.3 mW) | tile-7, top-8 |
+| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | tile 0.21% at the workload (sign-off, tile-7); top 0.45% VDD and 0.56% VSS at the workload (sign-off, routed, no ECO) | tile-7, top-10 |
 | Idle power | 15% of full load or less | 5.01% held samples, 6.15% with noise, on the final netlists | top-8 |
 | Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-10 |
 | Line and branch coverage | 90% | top 100% / 100% | sign-off `coverage` |
@@ -72,7 +72,7 @@ the insertion delay, and `scripts/check_tile_insertion.py` stands in for the
 check: it holds the SDCs' insertion constants to the tile abstract's latency
 at every corner (bad-input test `tests/timing/bad_insertion.sh`, both in
 `scripts/final_checks.sh`). Sign-off reads the written delays,
-[0.137, 2.236] ns, as easier than [0, 2] and fails `sdc`, also in CI's early
+[0.142, 2.244] ns, as easier than [0, 2] and fails `sdc`, also in CI's early
 run, where the rows keep it open.
 
 ## Using it
