@@ -235,6 +235,16 @@ taps included.
      - not run
      - 5,963.3
      - 53.6%
+   * - top-10
+     - erft_dfe
+     - routed and finished, no ECO (sign-off in two parts)
+     - -89.6
+     - -1,035
+     - -28.7 (func), -52.8 (shift)
+     - 0
+     - 1 router marker
+     - not read
+     - 53.6%
 
 Records
 -------
@@ -248,5 +258,6 @@ Records
    tile-route
    clock-tree
    top-route
+   eco
    interim-checks
    final-checks

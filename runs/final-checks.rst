@@ -109,5 +109,51 @@ fails as it must:
    caught: no tile netlist
 
 Only macro 1 is faulted, so the other four macros' FAIL bits are not shown
-to reach the TDR. The step is now part of ``scripts/final_checks.sh``. Its
-run on run top-10's final netlist is in the section below if it finished.
+to reach the TDR. The step is now part of ``scripts/final_checks.sh``, and it passed there on
+run top-10's final netlist (below).
+
+Run top-10's final netlists
+---------------------------
+
+``scripts/final_checks.sh build/erft_dfe/results/asap7/erft_dfe/base`` ran on
+run top-10's final top (routed, without its ECO) and run tile-7's final
+tile, beside top-10's sign-off. The lines below are copied from
+build/final_checks/. The run had not ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan of both levels
+     - pass: top utilization 53.6% (target 53% +- 1), strip 15.7%, channels
+       7.99 um
+   * - SLVT
+     - pass: ``SLVT 2451 of 305793 cells, 0.80%``
+   * - chains
+     - pass: ``90 chains, length min 363 max 374 mean 372.17, imbalance 2.94%``
+   * - staggered shift, capture
+     - pass: ``scan shift erft_dfe: PASS, 90 of 90 chains passed``; capture
+       passed (2,103 s)
+   * - memory BIST through the TDR
+     - pass: ``mbist ... DONE and PASS read through the TDR within 2807
+       core_clk cycles``, ``mbist_fault ... FAIL 00010 ... in macro 1``
+   * - ``scan_en`` timing
+     - pass
+   * - test-mode input budgets against the tile's insertion delay
+     - fail: ``tile_insertion_max 236 ps < greatest insertion 243.20 ps``.
+       The SDCs' constants were still tile-6's (235 ps at SS), and tile-7's
+       abstract reads 243.2 ps. They are now 142 and 244 ps, and the check
+       and its bad-input test (all four faults caught) pass on them; the
+       top has not been built on the new constants
+   * - aging, tile
+     - pass
+   * - aging, top
+     - fail, 4 of 10. Three are the sign-off misses, there fresh too
+       (setup running to parked -46.3 ps at slow, hold parked to running
+       -35.3 ps at slow and -28.7 ps at fast). One is aging's own: running to
+       parked hold at slow, +13.2 ps fresh and -0.4 ps aged
+       (``u_word_prefix.prefix_map[214]`` SI)
+   * - flat timing, idle power, shift IR
+     - not finished when the session's landing time came
+
