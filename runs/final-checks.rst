@@ -154,6 +154,16 @@ build/final_checks/. The run had not ended when this record was written:
        -35.3 ps at slow and -28.7 ps at fast). One is aging's own: running to
        parked hold at slow, +13.2 ps fresh and -0.4 ps aged
        (``u_word_prefix.prefix_map[214]`` SI)
-   * - flat timing, idle power, shift IR
+   * - flat timing, func
+     - fail: setup -89.6 ps at SS; hold -35.3 / -33.0 / -28.7 ps at SS / TT /
+       FF; farthest register 146.9 / 108.2 / 97.2 ps from the common mean
+       against 30 (``u_eye_monitor.tile_select[6]`` at SS and TT, the spare
+       flop ``spare_0_5_7`` at FF)
+   * - flat timing in shift, capture and mbist, idle power, shift IR
      - not finished when the session's landing time came
+
+The spare flops hang on the strip's clock net without a balanced leaf of
+their own, so flat timing counts them among the registers. The one at FF is
+97.2 ps from the mean. Whether they should be left out of that figure or
+balanced has not been decided.
 
