@@ -861,7 +861,12 @@ checks but drc in one (build/sig_top10) and drc in the other
 (build/sig_top10_drc), with scripts/final_checks.sh beside them. The ECO was
 started on the routed database at the same time, at 6 threads, and was
 killed by the out-of-memory handler during its first routing pass, so
-top-10 has no ECO. Sign-off of the routed top without its ECO:
+top-10 has no ECO. The drc part had not finished when the session's landing
+time came. The other part ended ``SIGNOFF FAIL erft_dfe (not signed off): 23
+passed; failed: record; open: routing, slack, clocks, electrical, sdc``. The
+record check fails because runs/signoff.csv still holds top-8's figures and
+this partial run could not record its own. Sign-off of the routed top
+without its ECO:
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,8 @@ after its ECO) passes its whole sign-off run (`SIGNOFF PASS erft_tile: 28
 passed`, run again on the same database in this session) at 51.9%
 utilization.
 The top of run top-10, on that tile, routed with one router marker left. Its
-sign-off, run in two parts (all checks but drc, and drc), passes design,
+sign-off, run in two parts (all checks but drc, and drc, whose part had not
+finished at the session's end), passes design,
 bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings,
 placement, macros, grid, parasitics, corners, power, ir, lvs, constrained and
 exceptions, and stands open on slack, clocks, electrical, routing and sdc
@@ -45,7 +46,7 @@ cause of the router marker.
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
 | Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +49.7 ps (sign-off); top -89.6 ps, 70 endpoints, in the adaptation's sums (sign-off, func and mbist, no ECO) | tile-7, top-10 |
 | Hold at FF, 8 ps | not negative | tile +6.1 ps (sign-off); top -28.7 ps in func (56 endpoints), -52.8 ps in shift and -72.7 ps in capture (sign-off, no ECO); at SS shift reads -163.0 ps at a scan link into the TDR | tile-7, top-10 |
-| Clock within 30 ps of the common mean | every register, each corner | tile 29.4 ps sign-off skew; top fails sign-off's port skew at the output registers (48.5 ps against 47.1 at FF, 12 of 97); flat timing of the macro not yet run on top-10 (top-8: farthest register 106.5 ps from the common mean) | tile-7, top-10, top-8 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 29.4 ps sign-off skew; top fails sign-off's port skew at the output registers (48.5 ps against 47.1 at FF, 12 of 97); flat timing of the macro in func: farthest register 146.9 ps from the common mean at SS (open) | tile-7, top-10 |
 | Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 51.9% routed | tile-7 |
 | Top utilization | 53% | 53.6% over the core, 15.7% over the strip (final database) | top-10 |
 | Channels | 10 um or less | 7.99 um | top-10 |
