@@ -6,6 +6,16 @@
 # sign-off. Each mode gets a session of its own, since one SDC read over
 # another adds to it, and the mode's own setup is kept by the repair. func
 # setup is left to the flow's repair at global routing.
+#
+# The repair reads the parasitics of global routes. On placement estimates
+# (51 ohm/um for every clock wire) run top-10's repair put the clock of the
+# AXI registers, which comes 320 um from test_clk[0] through a buffer chain,
+# 197 ps later at SS than sign-off found on the routed layout, and the scan
+# link from u_axi_regs.w_data[10] into u_tdr.shift_register[5] read +32.9 ps
+# of hold against sign-off's -163.0 ps, so it got no hold buffer. On global
+# routes the same link reads -78.3 ps. Long clock wires still come out about
+# a quarter slower there than in the extraction, so links between trees keep
+# part of their miss.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -19,7 +29,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# The legaliser runs once before any incremental routing in the session, as
+# in clock_routed.tcl
+detailed_placement
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 10 -allow_congestion
+estimate_parasitics -global_routing
 
 proc report_slack {label} {
   foreach corner [sta::scenes] {
@@ -36,12 +52,14 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
   -max_buffer_percent 10 -verbose
 global_connect
 
+global_route -start_incremental
 set result [catch {detailed_placement} message]
 if {$result != 0} {
   error "Detailed placement after the $mode hold repair failed: $message"
 }
+global_route -end_incremental
 check_placement -verbose
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_slack after
 report_checks -path_delay min -group_path_count 5 -digits 1
 
