@@ -304,6 +304,16 @@ proc tree_of_pin {pin} {
 # one for each 30 um square that holds some. The tree builder's dummy loads
 # (clkload*) don't count: in run top-7 they kept the leaf of fec_symbol[0] to
 # [11], 111 um from its buffer, whole, at 172 ps of slew.
+# At sign-off on run top-10, 17 register clock pins stood over 60 ps at TT.
+# Four sat on a leaf of u_adapt.pair_clock 47 um from its buffer (71 ps), so
+# a leaf's reach is now 30 um. The others hung on trunks, nets that also
+# drive tree buffers, which this split had passed over: the tree builder left
+# u_axi_regs.request_data[0] 112 um from a BUFx12 of axi_clock (133.5 ps),
+# tile_state[8] to [15] 28 to 42 um from a trunk buffer of tile_state_clock
+# (64 to 79 ps) and fec_symbol[17] to [23] 27 to 30 um from one of
+# output_clock (60 to 71 ps). Registers on a trunk more than 20 um from its
+# buffer are split off the same way; the tree's buffers, gates and macros
+# there stay.
 set split_count 0
 set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
@@ -314,7 +324,7 @@ foreach net [$block getNets] {
   }
   lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
   set leaf 1
-  set clusters [dict create]
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -324,14 +334,22 @@ foreach net [$block getNets] {
     }
     if {[[$iterm getMTerm] getName] ne "CLK"} {
       set leaf 0
-      break
+      continue
+    }
+    lappend sinks $iterm
+  }
+  set reach [expr {($leaf ? 30 : 20) * $dbu}]
+  set clusters [dict create]
+  foreach iterm $sinks {
+    if {!$leaf && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
     }
     lassign [centre [[$iterm getInst] getBBox]] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 50 * $dbu} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
       dict lappend clusters "[expr {$x / (30 * $dbu)}],[expr {$y / (30 * $dbu)}]" [list $iterm $x $y]
     }
   }
-  if {!$leaf || [dict size $clusters] == 0} {
+  if {[dict size $clusters] == 0} {
     continue
   }
   dict for {key sinks} $clusters {
@@ -354,12 +372,12 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $branch
     }
-    puts [format "Long leaf %s: %d sinks around %.1f, %.1f um on clock_leaf_split_%d" [$net getName] \
+    puts [format "Long %s %s: %d sinks around %.1f, %.1f um on clock_leaf_split_%d" [expr {$leaf ? "leaf" : "trunk"}] [$net getName] \
       [llength $sinks] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $split_count]
     incr split_count
   }
 }
-puts "Split $split_count clusters off long leaves."
+puts "Split $split_count clusters off long leaves and trunks."
 
 # Gated branches inside each of the top's own trees
 set ::clock_balance_prefix clock_gate_balance
