@@ -917,3 +917,108 @@ setup miss is inside the adaptation's sum over tile 7's statistics, as in
 top-8, and its data pins also carry the worst slew, which the ECO's slew
 repair acts on first.
 
+
+Causes read on run top-10
+-------------------------
+
+The misses above were read on top-10's own databases with the flow's timer,
+on placement estimates and on global routes, against sign-off's report of
+the routed layout. Each of these probes reads a database and writes nothing
+back.
+
+**Shift hold into the TDR.** The shift repair after the tree reads
+placement estimates, which put 51 ohm/um on every clock wire. The AXI
+registers take test_clk[0] in shift 320 um from the port, through the
+buffer chain to the AXI mux, and the estimate put that clock much later than
+the layout has it. The TDR's clock runs through local balance buffers and
+came out nearly the same in all three views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS, link ``u_axi_regs.w_data[10]`` to ``u_tdr.shift_register[5]`` SI
+     - placement estimate
+     - global routes
+     - sign-off, routed
+   * - clock at the AXI register (ps)
+     - 869.5
+     - 795.6
+     - 672.4
+   * - clock at the TDR register (ps)
+     - 941.0
+     - 970.6
+     - 923.4
+   * - hold slack (ps)
+     - +32.9
+     - -78.3
+     - -163.0
+
+So the link never needed a buffer in the flow's view. The repair in
+flow/erft_dfe/test_hold.tcl now reads global routes. Run again on top-10's
+tree (4_cts_routed.odb) it inserted 952 hold buffers in shift (against 1,547
+on placement estimates) and ended at -4.8 ps at SS and -0.7 ps at FF on its
+own estimate. Global routes still put this link 85 ps easier than sign-off,
+because the estimate's clock wires are slower than the extraction's. The
+other shift misses at FF (129 endpoints) are mostly AXI registers launching
+into the capture buffer and the eye monitor, scan inputs into the capture
+registers, and capture SRAM 2's write data, all with the AXI registers' or
+the SRAM's clock in the same position.
+
+**Estimates against the extraction.** scripts/probes/wire_caps.tcl reads
+every clock net and every tenth signal net of top-10's routed database with
+global-route parasitics and then with the flow's final SPEF (same
+extraction rules as sign-off), and scripts/probes/wire_caps.py sums them:
+
+::
+
+   type     span (um)   nets   estimate  extracted sum ratio  median
+   CLOCK      0-10      1030      582.9      359.6      1.62    2.44
+   CLOCK     10-30       233      936.3      819.3      1.14    1.16
+   CLOCK     30-80       141     1531.5     1374.8      1.11    1.05
+   CLOCK     80-200       58     1456.5     1270.0      1.15    1.15
+   SIGNAL     0-10      3580     1525.2     1093.1      1.40    1.72
+   SIGNAL    10-30       348     1493.0     1456.6      1.02    1.00
+   SIGNAL    30-80       456     4983.6     5294.3      0.94    0.92
+   SIGNAL    80-200      286     5751.6     5905.2      0.97    0.96
+   SIGNAL   200-2000      12      797.9      840.9      0.95    0.92
+
+Signal wires over 10 um agree within 8%. Clock wires come out 11 to 15%
+heavier on the estimate, and short nets of both kinds 40 to 60%. Along the
+AXI clock path above, the stage delays of the buffer chain on global routes
+were 29.7, 42.1, 72.7, 51.8, 50.5 and 40.0 ps against sign-off's 26.3,
+34.0, 60.8, 37.5, 40.4 and 39.9 ps.
+
+**Clock arrival after routing.** The routed balance after the tree aims
+every leaf at 846.9 ps at SS (late edge) on global routes. In flat timing of
+the routed macro in func at SS (midway between early and late), the top's
+3,440 registers arrive at 663.0, 708.1 and 730.9 ps (10th, 50th and 90th
+percentile, latest 846.9 ps), and the tiles' registers at 741.8 to 781.0 ps
+(tile means). The top's registers therefore take the clock about 60 ps
+ahead of the tiles', which is the sign of the capture-mode hold miss into
+tile 2's ``state_in`` and of the farthest register standing 146.9 ps from
+the common mean. The clock-wire overestimate above accounts for part of the
+difference. The balance's target is the 90th percentile of the leaves, and
+the leaves above it (up to 1,011.4 ps on global routes) are left late.
+
+**Setup in the adaptation.** On top-10's global-route database the failing
+path (``u_adapt.g_total[1].term[73]`` to ``u_adapt.nonzero[1]``) reads
+-69.8 ps at SS, with the launch register on a leaf of ``u_adapt.pair_clock``
+at 856.5 ps and the capture register on ``u_adapt.total_clock`` at 751.6 ps.
+Sign-off reads -89.6 ps with the same order (769.4 against 667.6 ps). The
+105 ps by which the launch comes late is most of the miss. The data path
+crosses about 230 um of the strip through two BUFx3 repeaters.
+
+**Data slew.** The worst slew pin, ``u_adapt.g_total[0].term[57]`` D at
+685.2 ps, ends a two-pin net of 228 um from an XOR2x2 at the strip's east
+end to the register in its middle. The next two (518.9 and 417.6 ps) are
+the same shape, 231 and 144 um long.
+
+**Clock slew.** Of the 17 clock pins over 60 ps at TT, one register
+(``u_axi_regs.request_data[0]``, 133.5 ps) hung 112 um from a BUFx12 of
+``axi_clk``'s trunk, eight ``u_state_loop.tile_state`` registers and four
+``fec_symbol`` registers sat on trunk nets 27 to 42 um from their buffer,
+and four ``u_adapt`` registers sat 47 um from the buffer of their leaf. The
+tree builder puts them there and the long-leaf split after the tree skipped
+nets that drive buffers as well. The split now also takes registers more
+than 20 um from a trunk's buffer, and leaves reach 30 um instead of 50
+(flow/erft_dfe/cts_post.tcl).
