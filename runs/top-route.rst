@@ -1005,8 +1005,9 @@ path (``u_adapt.g_total[1].term[73]`` to ``u_adapt.nonzero[1]``) reads
 -69.8 ps at SS, with the launch register on a leaf of ``u_adapt.pair_clock``
 at 856.5 ps and the capture register on ``u_adapt.total_clock`` at 751.6 ps.
 Sign-off reads -89.6 ps with the same order (769.4 against 667.6 ps). The
-105 ps by which the launch comes late is most of the miss. The data path
-crosses about 230 um of the strip through two BUFx3 repeaters.
+105 ps by which the launch comes late is most of the miss. In sign-off's
+report the data path drives 30.8 and 33.3 fF from two BUFx3 repeaters and
+then 31.5 and 22.7 fF from two more before the capture register.
 
 **Data slew.** The worst slew pin, ``u_adapt.g_total[0].term[57]`` D at
 685.2 ps, ends a two-pin net of 228 um from an XOR2x2 at the strip's east
