@@ -222,6 +222,27 @@ foreach {side wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_tn
   }
 }
 
+# Hold between clocks
+# In shift this gives each stagger-group boundary, whose launch and capture
+# clocks differ by the groups' offset.
+set clock_pairs {}
+set clock_names [lsort [lmap clock [all_clocks] {get_name $clock}]]
+foreach launch $clock_names {
+  foreach capture $clock_names {
+    if {$launch eq $capture} {
+      continue
+    }
+    set ends [find_timing_paths -path_delay min -from [get_clocks $launch] -to [get_clocks $capture] \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      continue
+    }
+    set end [lindex $ends 0]
+    lappend clock_pairs [format "  %-10s %-10s %8.1f  %s" $launch $capture [sta::time_sta_ui [$end slack]] \
+      [get_full_name [$end pin]]]
+  }
+}
+
 # Clock arrival at every register
 # Each register's arrival is taken midway between its early and late
 # latency, so the OCV derates do not count as skew. SRAM clock pins are
@@ -395,6 +416,14 @@ puts $stream "SPEF read      $spef_seconds s"
 puts $stream ""
 puts $stream [format "Setup  WNS %9.1f ps   TNS %11.1f ps" $setup_wns $setup_tns]
 puts $stream [format "Hold   WNS %9.1f ps   TNS %11.1f ps" $hold_wns $hold_tns]
+puts $stream ""
+puts $stream "Worst hold between clocks (ps)"
+puts $stream [format "  %-10s %-10s %8s  %s" launch capture slack endpoint]
+if {[llength $clock_pairs]} {
+  puts $stream [join $clock_pairs \n]
+} else {
+  puts $stream "  no path between two clocks"
+}
 puts $stream ""
 puts $stream "Clock arrival at the registers (ps), each midway between early and late"
 puts $stream [join $table \n]
