@@ -1,8 +1,8 @@
 # Whole sign-off: both levels from their sources to GDS, ECOs included, one
-# whole sign-off run a level (not in parts), and the project's own checks on
-# the final netlists. Each verdict is printed at the end. The target fails
-# unless the tile is signed off, the top is signed off or open on 'tool:'
-# rows alone, and the checks pass.
+# whole sign-off run a level (not in parts), the project's own checks on the
+# final netlists, and the hand-off views. Each verdict is printed at the end.
+# The target fails unless the tile is signed off, the top is signed off or
+# open on 'tool:' rows alone, and the checks and the views pass.
 
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 TOP_FINAL_LAYOUT := build/erft_dfe/results/asap7/erft_dfe/eco
@@ -11,7 +11,7 @@ TOP_FINAL_LAYOUT := build/erft_dfe/results/asap7/erft_dfe/eco
 # tile is built alone, then its sign-off run shares the machine with the
 # top's flow, and the top's sign-off run with the project's checks.
 SIGNOFF_TILE_CORES := 14
-SIGNOFF_TOP_CORES := 12
+SIGNOFF_TOP_CORES := 14
 SIGNOFF_TILE_JOBS := 3
 SIGNOFF_TOP_JOBS := 8
 
@@ -28,6 +28,7 @@ signoff:
 	    echo $$? > $(SIGNOFF_OUT)/final_checks.status; } & \
 	  signoff run signoff/erft_dfe.toml -D layout=$(TOP_FINAL_LAYOUT) -j $(SIGNOFF_TOP_JOBS) --record \
 	    --out $(SIGNOFF_OUT)/erft_dfe > $(SIGNOFF_OUT)/erft_dfe.log 2>&1; echo $$? > $(SIGNOFF_OUT)/erft_dfe.status; wait
+	$(MAKE) handoff > $(SIGNOFF_OUT)/handoff.log 2>&1; echo $$? > $(SIGNOFF_OUT)/handoff.status
 	date -u +%FT%TZ > $(SIGNOFF_OUT)/end
 	@echo "Commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')," \
 	  "from $$(cat $(SIGNOFF_OUT)/start) to $$(cat $(SIGNOFF_OUT)/end)"
@@ -35,9 +36,11 @@ signoff:
 	  grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$$level.log || echo "SIGNOFF ERROR $$level: no verdict, see $(SIGNOFF_OUT)/$$level.log"; \
 	done
 	@tail -n 1 $(SIGNOFF_OUT)/final_checks.log
+	@echo "handoff: exit $$(cat $(SIGNOFF_OUT)/handoff.status), views in build/handoff"
 	@grep -q '^SIGNOFF PASS erft_tile' $(SIGNOFF_OUT)/erft_tile.log
 	@grep -q '^SIGNOFF PASS erft_dfe' $(SIGNOFF_OUT)/erft_dfe.log || \
 	  { grep -q '^SIGNOFF OPEN erft_dfe' $(SIGNOFF_OUT)/erft_dfe.log && \
 	    ! grep -E '^erft_dfe:' signoff/pending | grep -qvE '^\S+\s+tool:' && \
 	    echo "erft_dfe is open on 'tool:' rows alone"; }
 	@test "$$(cat $(SIGNOFF_OUT)/final_checks.status)" = 0
+	@test "$$(cat $(SIGNOFF_OUT)/handoff.status)" = 0
