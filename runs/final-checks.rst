@@ -160,10 +160,55 @@ build/final_checks/. The run had not ended when this record was written:
        against 30 (``u_eye_monitor.tile_select[6]`` at SS and TT, the spare
        flop ``spare_0_5_7`` at FF)
    * - flat timing in shift, capture and mbist, idle power, shift IR
-     - not finished when the session's landing time came
+     - not finished when the session's landing time came; run afterwards on
+       the same netlists, below
 
 The spare flops hang on the strip's clock net without a balanced leaf of
 their own, so flat timing counts them among the registers. The one at FF is
 97.2 ps from the mean. Whether they should be left out of that figure or
 balanced has not been decided.
 
+
+The steps that had not finished were run again on the same netlists, one
+at a time, with the same commands (flat timing at FF only, where hold is
+worst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, shift, FF
+     - fail: ``Hold WNS -52.8 ps, TNS -2342.9 ps`` (setup +584.4 ps); worst
+       hold between two clocks, every stagger-group boundary among them, at
+       least +1,248.9 ps (test_clk0 into ``g_tile[6]`` state_registered)
+   * - flat timing, capture, FF
+     - fail: ``Hold WNS -100.2 ps, TNS -3883.1 ps``; farthest register 130.2
+       ps from the common mean of the four test clocks
+       (``u_axi_regs.request_data[8]``)
+   * - flat timing, capture, SS (from the first run)
+     - fail: ``Hold WNS -163.0 ps, TNS -2783.7 ps``
+   * - flat timing, mbist, FF
+     - fail: ``Hold WNS -28.7 ps, TNS -624.6 ps`` (setup +185.8 ps)
+   * - idle power
+     - pass: ``idle is 5.85% of full load, limit 15%``, ``idle_noise is
+       7.05% of full load, limit 15%`` (top 13.9% and tiles 4.2% of their own
+       full load with held samples)
+   * - shift IR
+     - pass: ``VDD worst 3.34 mV (0.48%), limit 3%`` (top grid 0.371%, inside
+       a tile 0.106%), ``VSS worst 3.31 mV (0.47%), limit 3%``
+
+The hold between clocks is a new section of scripts/flat_timing.tcl's
+summary. Its first run was on this shift netlist.
+
+Hand-off views of run top-10
+----------------------------
+
+``make handoff`` ran on run top-10's final top and run tile-7's final tile
+(the top's base variant, since top-10 has no ECO) and wrote every view of
+doc/integration.rst, "Hand-off views": erft_dfe.gds (checked for the tile
+cell before it was copied), erft_dfe.lef (671.112 x 229.23 um, 795 pins),
+erft_dfe_slow.lib, erft_dfe_typical.lib and erft_dfe_fast.lib (one session
+a corner), the two netlists and SPEF files, the four mode SDCs and the chain
+file (90 chains, 363 to 374 flops). Its log has no error. These views are
+not the release's: they come from an unsigned top.
