@@ -1002,12 +1002,21 @@ the leaves above it (up to 1,011.4 ps on global routes) are left late.
 
 **Setup in the adaptation.** On top-10's global-route database the failing
 path (``u_adapt.g_total[1].term[73]`` to ``u_adapt.nonzero[1]``) reads
--69.8 ps at SS, with the launch register on a leaf of ``u_adapt.pair_clock``
-at 856.5 ps and the capture register on ``u_adapt.total_clock`` at 751.6 ps.
-Sign-off reads -89.6 ps with the same order (769.4 against 667.6 ps). The
-105 ps by which the launch comes late is most of the miss. In sign-off's
-report the data path drives 30.8 and 33.3 fF from two BUFx3 repeaters and
-then 31.5 and 22.7 fF from two more before the capture register.
+-69.8 ps at SS, with the launch register's clock at 856.5 ps (late edge,
+a leaf of ``u_adapt.pair_clock``) and the capture register's at 751.6 ps
+(early edge, ``u_adapt.total_clock``). Sign-off reads -89.6 ps with 769.4
+against 667.6 ps. Taken without the derates the two arrive within about 30
+ps of each other (815.7 against 791.2 ps on global routes, 732.8 against
+702.7 ps at sign-off), as the routed balance left them. Most of the
+difference is the 5% OCV derate on each side: the two clock paths part at
+``clkbuf_0_core_clock`` and then run about 500 ps each, the capture side
+through seven delay buffers of the balance (``delaybuf_20`` to ``24``,
+``25`` and ``26``) and three more before its gate, and the common path
+gives back only 30.2 ps of reconvergence pessimism. Balance buffers added
+to the later-parting branches therefore cost setup on paths between
+branches. In sign-off's report the data path drives 30.8 and 33.3 fF from
+two BUFx3 repeaters and then 31.5 and 22.7 fF from two more before the
+capture register.
 
 **Data slew.** The worst slew pin, ``u_adapt.g_total[0].term[57]`` D at
 685.2 ps, ends a two-pin net of 228 um from an XOR2x2 at the strip's east
