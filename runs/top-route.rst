@@ -1011,7 +1011,7 @@ ps of each other (815.7 against 791.2 ps on global routes, 732.8 against
 difference is the 5% OCV derate on each side: the two clock paths part at
 ``clkbuf_0_core_clock`` and then run about 500 ps each, the capture side
 through seven delay buffers of the balance (``delaybuf_20`` to ``24``,
-``25`` and ``26``) and three more before its gate, and the common path
+``25`` and ``26``) and four more before its gate, and the common path
 gives back only 30.2 ps of reconvergence pessimism. Balance buffers added
 to the later-parting branches therefore cost setup on paths between
 branches. In sign-off's report the data path drives 30.8 and 33.3 fF from
