@@ -169,9 +169,11 @@ the design as it stood, and the design was changed only where that failed.
        is on the running branch.
      - passes on the routed tile (10 of 10; running to parked hold +15.5 ps
        aged against +20.7 ps fresh at FF, run tile-6, before its ECO). On the
-       final top of run top-8 running to parked hold passes aged (+11.8 ps at
-       SS, +5.9 ps at FF), and the check fails on two misses that are there
-       fresh (setup -48.0 ps, hold -24.5 ps), open
+       final top of run top-10 (without its ECO) it fails 4 of 10: three are
+       sign-off's misses, there fresh too (running to parked setup -46.3 ps
+       at SS, parked to running hold -35.3 ps at SS and -28.7 ps at FF), and
+       one is aging's own, running to parked hold at SS going from +13.2 ps
+       fresh to -0.4 ps aged (``u_word_prefix.prefix_map[214]`` SI), open
    * - S3
      - Samples that change while ``ffe_valid`` is low (noise on an unused
        lane) reach the slicers through the ungated input register, so every
