@@ -142,49 +142,56 @@ proc route_eco {} {
   drt::step_end
 }
 
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, whose old wire then blocks its only access. That net loses its wire
-# too and the route starts again, a few times at most.
-set retries 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch route_eco message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {![llength $pins] || [incr retries] > 4} {
-    error "ECO route stopped: $message"
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ ""} $pin]]
+# A repair that changed nothing leaves the route as it was, since a routing
+# pass on the routed top visits the whole die: in run top-10's ECO the first
+# pass took 20 minutes for a fifth of it at 4 threads.
+if {$new_cells == 0 && [dict size $touched] == 0} {
+  puts "ECO: no cell changed, the route stands"
+} else {
+  # The router can stop with DRT-1231 on a pin of a net that the ECO did not
+  # touch, whose old wire then blocks its only access. That net loses its wire
+  # too and the route starts again, a few times at most.
+  set retries 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch route_eco message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
     }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO route stopped at $pin, which names no connected pin"
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins] || [incr retries] > 4} {
+      error "ECO route stopped: $message"
     }
-    set net [$iterm getNet]
-    puts "ECO: $pin has no access point, so [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $pin]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO route stopped at $pin, which names no connected pin"
+      }
+      set net [$iterm getNet]
+      puts "ECO: $pin has no access point, so [$net getName] is routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-}
-puts "ECO: routed after $retries restarts"
-set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-if {![file exists $drc_report]} {
-  error "ECO route wrote no $drc_report"
-}
-set report [open $drc_report]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-if {$markers > 0} {
-  error "ECO route left $markers violations, see $drc_report"
-}
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
+  puts "ECO: routed after $retries restarts"
+  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  if {![file exists $drc_report]} {
+    error "ECO route wrote no $drc_report"
+  }
+  set report [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  if {$markers > 0} {
+    error "ECO route left $markers violations, see $drc_report"
+  }
+  if {![design_is_routed]} {
+    error "ECO left unrouted nets"
+  }
 }
 
 # Fill and supplies again
