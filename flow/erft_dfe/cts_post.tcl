@@ -314,6 +314,14 @@ proc tree_of_pin {pin} {
 # output_clock (60 to 71 ps). Registers on a trunk more than 20 um from its
 # buffer are split off the same way; the tree's buffers, gates and macros
 # there stay.
+# A leaf's new buffer is driven from the net ahead of the leaf's own, so its
+# sinks keep their depth. Hung on the leaf itself, one buffer deeper, the 27
+# split leaves of run top-10 were the latest leaves of its tree on global
+# routes (up to 1,031 ps against a target of 846.9). With 80 such splits in
+# run top-11 (reach 30 um) the routed balance aimed at 898.9 ps with 1,079
+# delay buffers, against 846.9 ps and 607 in top-10, and global routing
+# ended 53 ps further from setup. A trunk's registers go one buffer deeper,
+# nearer the depth of the leaves.
 set split_count 0
 set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
@@ -363,7 +371,11 @@ foreach net [$block getNets] {
     set buffer [odb::dbInst_create $block $split_master clock_leaf_split_$split_count]
     $buffer setLocation [expr {$x - [$split_master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
+    if {$leaf} {
+      [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+    } else {
+      [$buffer findITerm A] connect $net
+    }
     set branch [odb::dbNet_create $block clock_leaf_split_${split_count}_net]
     $branch setSigType CLOCK
     [$buffer findITerm Y] connect $branch
