@@ -330,3 +330,52 @@ with the outline goal (die area at most 9,500 um2) met. Hold at FF is
 
 The placed tile that CI checks stands at 49.5%, below the band, because the
 tree and the repairs add 2.4 points after placement.
+
+Run tile-8 (``make signoff``)
+-----------------------------
+
+Run tile-8 is the tile that ``make signoff`` built in a clean clone of
+commit c686c60 (flow of tile-7, with the ECO's single-step route of
+runs/eco.rst). Before the top's stages began, the clone was moved to commit
+62b8984, which changes only the top's scripts and scripts/final_checks.sh,
+so the tile's inputs were the same at both. The tile's flow, ECO and
+abstract took 76 minutes at 14 threads. The ECO added 6 cells and routed 10
+nets again, and its router went from 281 markers (those of a routed
+database read back) to 35 and 0, with no restart. The tile's whole sign-off
+run beside the top's flow ended ``SIGNOFF PASS erft_tile: 26 passed; not
+applicable: lock, frozen, macros, antenna, rebuilt, levels, faults,
+record``. In the clone ``lock`` has no lock folder beside it to compare,
+and ``record`` wrote the figures without comparing them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - tile-7
+     - tile-8
+   * - setup slack at SS
+     - +49.7 ps
+     - +61.5 ps
+   * - hold slack at FF
+     - +6.1 ps
+     - +6.2 ps
+   * - cell area
+     - 4,287.6 um2
+     - 4,287.5 um2
+   * - clock-pin slew at TT, worst
+     - not read
+     - 52.8 ps (at most 60)
+   * - static IR drop, worst rail
+     - 0.21%
+     - 0.21% (1.49 mV, VDD)
+   * - power in the workload
+     - 1.926 mW
+     - 1.928 mW
+   * - abstract's mean clock arrival, SS / TT / FF
+     - 243.2 / 179.0 / 142.5 ps
+     - 243.8 / 179.4 / 142.8 ps
+
+The two tiles differ only by their ECOs. The abstract's LEF is the same
+file, and its SS arrival of 243.8 ps stays within the SDCs' 244 ps constant.
+The top stands on tile-7 in runs top-10 and earlier and on tile-8 in runs
+top-11 and top-12.
