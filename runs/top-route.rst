@@ -1032,3 +1032,58 @@ tree builder puts them there and the long-leaf split after the tree skipped
 nets that drive buffers as well. The split now also takes registers more
 than 20 um from a trunk's buffer, and leaves reach 30 um instead of 50
 (flow/erft_dfe/cts_post.tcl).
+
+Run top-11 (``make signoff``, stopped at global routing)
+--------------------------------------------------------
+
+``make signoff`` started at 12:54 UTC in a clean clone of commit c686c60.
+At 13:33, while the tile (run tile-8, runs/tile-route.rst) was in detailed
+routing, the clone was moved to commit 62b8984, which brings the test-mode
+hold repair on global routes and the trunk and 30 um leaf splits of the
+section above, and the final checks in two lanes. The top's stages started
+at 14:10 from that commit. The run was stopped at 16:11 in global routing,
+since it was clearly worse than top-10 there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-10
+     - top-11
+   * - splits after the tree
+     - 27 leaves (50 um)
+     - 80 leaves (30 um), 2 trunks
+   * - routed balance: target, latest leaf (SS, late edge)
+     - 846.9 ps, 1,011.4 ps
+     - 898.9 ps, 1,016.0 ps
+   * - routed balance: delay buffers
+     - 607
+     - 1,079
+   * - shift repair, hold at SS / FF after
+     - +20.2 / +19.8 ps (placement estimates)
+     - -21.7 / -67.6 ps (global routes), 54 buffers kept
+   * - capture repair, hold at SS / FF after
+     - +20.2 / +20.1 ps
+     - +20.1 / -13.3 ps, 205 buffers
+   * - setup after the repair at global routing (SS)
+     - -28.0 ps, 300 endpoints before the repair
+     - -81.4 ps (``clone_1_u_word_prefix.u_span2_gate.gate`` ENA), 588
+       endpoints before the repair
+   * - hold repair at global routing
+     - 12 buffers
+     - 929 buffers and -48.9 ps when stopped
+
+The 80 leaf splits hang their buffers on the leaf, one buffer deeper than
+the leaf's other sinks, which raised the routed balance's target by 52 ps.
+The TDR's branch, which that balance leaves alone, then stood 250 ps ahead
+of the group 0 registers in shift at FF (475 against 725 ps at
+``u_tdr.u_start_sync.stages[0]``), and the shift repair ran to 1,427 hold
+buffers on that endpoint and kept 54 (``RSZ-0064``). The split now drives
+a leaf's new buffer from the net ahead of the leaf.
+
+Run top-12 (to global routing)
+------------------------------
+
+Run top-12 is top-11's placement (the release clone's build folder) taken
+again from the clock tree with the split as a sibling of the leaf's buffer
+(commit e1dc619), at 4 threads beside top-10's ECO.
