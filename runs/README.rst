@@ -245,6 +245,27 @@ taps included.
      - 1 router marker
      - not read
      - 53.6%
+   * - tile-8
+     - erft_tile
+     - GDS after its ECO, from ``make signoff``, whole sign-off run passes
+     - +61.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 4,287.5
+     - not read
+   * - top-11
+     - erft_dfe
+     - global routing, from ``make signoff`` on tile-8, stopped in the hold
+       repair
+     - -81.4 (flow)
+     - not read
+     - -48.9 (flow, repair unfinished)
+     - not read
+     - not run
+     - not read
+     - not read
 
 Records
 -------
