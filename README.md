@@ -14,29 +14,30 @@ monitor in five SRAMs, memory BIST and a test data register.
 
 The routed macro of run top-10 (671.1 x 229.2 um) with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
 
-**Status: not signed off.** Both levels reach GDS. The tile (run tile-7,
-after its ECO) passes its whole sign-off run (`SIGNOFF PASS erft_tile: 28
-passed`, run again on the same database in this session) at 51.9%
-utilization.
-The top of run top-10, on that tile, routed with one router marker left. Its
-sign-off, run in two parts (all checks but drc, and drc, whose part had not
-finished at the session's end), passes design,
-bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings,
-placement, macros, grid, parasitics, corners, power, ir, lvs, constrained and
-exceptions, and stands open on slack, clocks, electrical, routing and sdc
-(signoff/pending, runs/top-route.rst). The sdc rows are sign-off's own
-('tool:', below). Run top-10 has no ECO: the stage was stopped by the
-machine's memory limit while it ran beside the sign-off. `make signoff`,
-which builds both levels from a clean checkout with their ECOs and signs
-them off, has not been run end to end, since it takes about 6 hours here.
-The RTL was frozen at commit ea7f29c and changed since for two design review
-cases only (doc/specification.rst, "RTL freeze"). Each figure below names the
-run that made it (runs/README.rst).
+**Status: not signed off.** Both levels reach GDS. `make signoff` ran from
+a clean clone: its tile (run tile-8) passes its whole sign-off run
+(`SIGNOFF PASS erft_tile: 26 passed`, setup +61.5 ps, hold +6.2 ps), and its
+top (run top-11) was stopped at global routing, 53 ps further from setup
+than run top-10, because of a clock-tree change that the run carried
+(runs/top-route.rst). The top's figures below are still those of run top-10
+on run tile-7, routed without its ECO and signed off in two parts. That
+sign-off passes design, bench, coverage, mutants, gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, parasitics, corners, power,
+ir, lvs, constrained and exceptions, and stands open on slack, clocks,
+electrical, routing and sdc (signoff/pending). The sdc rows are sign-off's
+own ('tool:', below), and the drc part did not finish. The RTL was frozen
+at commit ea7f29c and changed since for two design review cases only
+(doc/specification.rst, "RTL freeze"). Each figure below names the run that
+made it (runs/README.rst).
 
-Since run top-10 the flow has two changes that no top run has taken yet: the
-ECO routes only the nets that it changed, to no marker (runs/eco.rst), and
-the two stacked eye-monitor SRAMs stand 2.016 um apart, which removes the
-cause of the router marker.
+`make signoff` takes longer than a working session here: the tile took 76
+minutes, the top reached global routing 1 hour 34 minutes after it, and the
+top's detailed routing (2 hours 21 minutes in run top-10), its ECO and the
+top's sign-off follow. The ECO on the routed top, run on top-10, and run
+top-12 (top-11's placement with the corrected clock-tree change) are in
+runs/top-route.rst. The hand-off views were built from top-10 and tile-7
+(`make handoff`, runs/final-checks.rst), and the integration notes give the
+measured figures of those runs ("Measured figures").
 
 ## Targets and measured results
 
@@ -52,8 +53,8 @@ cause of the router marker.
 | Channels | 10 um or less | 7.99 um | top-10 |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top signals on M2-M7 (748 mm of wire, 4.4 mm on M7), M8-M9 power only | tile-6, top-6 |
 | SLVT share | 35% or less | 0.80% of the macro's 305,793 cells | top-10 |
-| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | tile 0.21% at the workload (sign-off, tile-7); top 0.45% VDD and 0.56% VSS at the workload (sign-off, routed, no ECO) | tile-7, top-10 |
-| Idle power | 15% of full load or less | 5.01% held samples, 6.15% with noise, on the final netlists | top-8 |
+| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | func: tile 0.21% and top 0.45% VDD, 0.56% VSS at the workload (sign-off), 0.96% on the worse rail at 1.25 times it; shift: 0.48% VDD, 0.47% VSS, top grid and tile together (scripts/shift_ir.py) | tile-7, top-10 |
+| Idle power | 15% of full load or less | 5.85% held samples, 7.05% with noise, on the final netlists | top-10, tile-7 |
 | Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-10 |
 | Line and branch coverage | 90% | top 100% / 100% | sign-off `coverage` |
 
@@ -89,8 +90,8 @@ and is needed for the tests. Nothing else is installed.
 | `make tile-eco tile-abstract` | the tile to GDS through its slew and hold ECO, and its abstract for the top (one session a corner) |
 | `make top-final` | the top to GDS on the tile's abstract |
 | `make top-eco` | a slew, setup and hold ECO on the routed top that routes only the nets it changed, finished as the eco variant (converges on the tile, runs/eco.rst; not yet run to the end at the top) |
-| `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`; the tile's sign-off runs beside the top's flow and the checks beside the top's sign-off, at fixed thread counts; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks pass (not yet run end to end) |
-| `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"; run on the tile only so far) |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`; the tile's sign-off runs beside the top's flow and the checks beside the top's sign-off, at fixed thread counts; builds the hand-off views; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks and views pass (run from a clean clone through the tile and the top's global routing so far) |
+| `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"; run at the top on top-10 and tile-7) |
 | `make scan-tile`, `make scan-top` | chain tracing, the hand-off chain file and the staggered shift simulation |
 | `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, staggered shift and capture, memory BIST through the TDR on both final netlists, `scan_en` timing, the test-mode input budgets against the tile's insertion delay, parked-branch aging, flat timing in every mode and corner, idle power, shift IR |
 | `make top-ir` | the top's static IR analysis at floorplan, with estimated tile currents |
