@@ -1086,4 +1086,47 @@ Run top-12 (to global routing)
 
 Run top-12 is top-11's placement (the release clone's build folder) taken
 again from the clock tree with the split as a sibling of the leaf's buffer
-(commit e1dc619), at 4 threads beside top-10's ECO.
+(commit e1dc619), at 4 threads beside top-10's ECO. It reached the end of
+global routing with no overflow, at 53.7% over the core and 15.8% over the
+strip, channels 7.99 um (scripts/check_floorplan.py, 1,628 passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's figures)
+     - top-10
+     - top-11
+     - top-12
+   * - routed balance: target (SS, late edge)
+     - 846.9 ps
+     - 898.9 ps
+     - 835.8 ps
+   * - routed balance: delay buffers
+     - 607
+     - 1,079
+     - 754
+   * - after the routed balance, setup / hold at SS
+     - -170.0 / -66.8 ps
+     - -188.7 / -207.2 ps
+     - -125.0 / -52.5 ps
+   * - shift repair: hold buffers, hold at SS / FF after
+     - 1,547 (placement estimates), +20.2 / +19.8 ps
+     - 54, -21.7 / -67.6 ps
+     - 1,464, +20.1 / +17.6 ps
+   * - capture repair: hold buffers, hold at SS / FF after
+     - not read, +20.2 / +20.1 ps
+     - 205, +20.1 / -13.3 ps
+     - 42, +20.2 / +20.2 ps
+   * - setup after the repair at global routing (SS)
+     - -28.0 ps
+     - -81.4 ps
+     - -32.6 ps (``g_tile[6]`` sample_valid_in)
+   * - func hold repair at global routing
+     - 12 buffers
+     - 929 and -48.9 ps when stopped
+     - 456 buffers, +20.0 ps
+
+The sibling split brings the balance and the setup at global routing back
+to top-10's, and both test-mode repairs now end at their margin on global
+routes. Top-12 has not been routed in detail: that takes longer than was
+left in the session.
