@@ -266,6 +266,16 @@ taps included.
      - not run
      - not read
      - not read
+   * - top-12
+     - erft_dfe
+     - global routing, top-11's placement with the sibling split
+     - -32.6 (flow)
+     - not read
+     - +20.0 (flow)
+     - 0
+     - not run
+     - not read
+     - 53.7%
 
 Records
 -------
