@@ -79,3 +79,37 @@ This was a partial run on a probe's margin of 9 ps, not the flow's 6 ps, and
 it is not the signed-off tile. The tile's ECO in flow/tile.mk now uses this
 route in place of routing every net again from new global routes, which had
 cost a second full detailed route (40 minutes at 8 threads in run tile-7).
+
+ECO at the top, on run top-10
+-----------------------------
+
+``make top-eco``'s stage (flow/common/eco.tcl, margin 5 ps) ran on run
+top-10's routed top at 10 threads, beside run top-12's flow at 4 threads.
+From the extraction it read what sign-off had read (setup -89.6 ps at SS,
+hold -35.3 ps at SS and -28.7 ps at FF), and its repairs did this:
+
+::
+
+   [INFO RSZ-0034] Found 87 slew violations.
+   [INFO RSZ-0038] Inserted 65 buffers in 65 nets.
+   [INFO RSZ-0094] Found 68 endpoints with setup violations.
+       0* | ... | -58.100 | ... | 68 | u_eye_monitor.u_stage1_gate.gate/
+     final | ... | -18.607 | ... |  2 | u_adapt.g_total\[5\].term\[73\]$_
+   [INFO RSZ-0046] Found 351 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 352 hold buffers.
+   ECO: 417 cells added, 1093 nets to route again
+
+The slew repair alone took setup from -89.6 to -58.1 ps, and the setup
+repair ended at -18.6 ps on its own estimate. That estimate is optimistic:
+each net that a repair changes has no parasitics until it is routed and
+extracted again, and the timer falls back to wire-load models for it
+(``EST-0027 no estimated parasitics``). The figure after the route is the
+one that counts.
+
+The route's first pass, over every region of the die, took 34 minutes with
+a peak of 28.5 GB and left 4,433 markers: shorts (1,546, most on M2 and M4),
+end-of-line keep-outs (1,050), metal spacing (931), rechecks (434), end of
+line (230) and cut spacing (239). The first repair pass over them was still
+running after 48 minutes, when the session's landing time came, so the
+ECO at the top has not been seen to converge and has no after figures. On
+the tile the same schedule went from 327 markers to 0 in two passes.
