@@ -107,7 +107,7 @@ extracted again, and the timer falls back to wire-load models for it
 one that counts.
 
 The route's first pass, over every region of the die, took 34 minutes with
-a peak of 28.5 GB and left 4,433 markers: shorts (1,546, most on M2 and M4),
+a peak of 28.5 GB and left 4,433 markers: shorts (1,549, most on M2 and M4),
 end-of-line keep-outs (1,050), metal spacing (931), rechecks (434), end of
 line (230) and cut spacing (239). The first repair pass over them was still
 running after 48 minutes, when the session's landing time came, so the
