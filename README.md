@@ -89,7 +89,7 @@ and is needed for the tests. Nothing else is installed.
 | `make test` | the checks that CI runs (below); ends with a line "N passed, N failed" |
 | `make tile-eco tile-abstract` | the tile to GDS through its slew and hold ECO, and its abstract for the top (one session a corner) |
 | `make top-final` | the top to GDS on the tile's abstract |
-| `make top-eco` | a slew, setup and hold ECO on the routed top that routes only the nets it changed, finished as the eco variant (converges on the tile, runs/eco.rst; not yet run to the end at the top) |
+| `make top-eco` | a slew, setup and hold ECO on the routed top that routes only the nets it changed, finished as the eco variant (converges on the tile; at the top, on run top-10, its first routing pass took 34 minutes and left 4,433 markers, and the repair passes were not seen to end, runs/eco.rst) |
 | `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`; the tile's sign-off runs beside the top's flow and the checks beside the top's sign-off, at fixed thread counts; builds the hand-off views; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks and views pass (run from a clean clone through the tile and the top's global routing so far) |
 | `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"; run at the top on top-10 and tile-7) |
 | `make scan-tile`, `make scan-top` | chain tracing, the hand-off chain file and the staggered shift simulation |
