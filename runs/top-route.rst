@@ -996,8 +996,8 @@ percentile, latest 846.9 ps), and the tiles' registers at 741.8 to 781.0 ps
 (tile means). The top's registers therefore take the clock about 60 ps
 ahead of the tiles', which is the sign of the capture-mode hold miss into
 tile 2's ``state_in`` and of the farthest register standing 146.9 ps from
-the common mean. The clock-wire overestimate above accounts for part of the
-difference. The balance's target is the 90th percentile of the leaves, and
+the common mean. The clock-wire overestimate above is a likely part of the
+difference, which has not been split into its causes. The balance's target is the 90th percentile of the leaves, and
 the leaves above it (up to 1,011.4 ps on global routes) are left late.
 
 **Setup in the adaptation.** On top-10's global-route database the failing
