@@ -110,6 +110,6 @@ The route's first pass, over every region of the die, took 34 minutes with
 a peak of 28.5 GB and left 4,433 markers: shorts (1,549, most on M2 and M4),
 end-of-line keep-outs (1,050), metal spacing (931), rechecks (434), end of
 line (230) and cut spacing (239). The first repair pass over them was still
-running after 48 minutes, when the session's landing time came, so the
+running after 71 minutes, when the session's landing time came, so the
 ECO at the top has not been seen to converge and has no after figures. On
 the tile the same schedule went from 327 markers to 0 in two passes.
