@@ -55,7 +55,10 @@ TOP_IMAGE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/image $(TOP_SCRIPTS)/imag
 TOP_CTS_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS)/cts_pre.tcl $(TOP_SCRIPTS)/cts_post.tcl \
   flow/common/cts_pre.tcl flow/common/clock_balance.tcl flow/common/scan_stitch.tcl $(TOP_SCRIPTS)/test_hold.tcl $(TOP_SCRIPTS)/clock_routed.tcl $(TOP_SDC) $(TILE_ABSTRACT)/erft_tile_slow.latency \
   $(TILE_LIB_SLOW) $(TILE_LIB_FAST))
-TOP_GRT_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/grt $(TOP_CONFIG) flow/top.mk $(TOP_SCRIPTS)/grt_pre.tcl)
+# The stage's settings are stamped as text, so that other edits of this file
+# leave it standing.
+TOP_GRT_STAMP = $(shell echo '$(TOP_GRT_SETTINGS)' | flow/stamp.sh $(TOP_STAMPS)/grt /dev/stdin $(TOP_CONFIG) \
+  $(addprefix $(TOP_SCRIPTS)/,grt_pre.tcl grt_post.tcl untimed_nets.tcl))
 TOP_ROUTE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/route $(TOP_CONFIG))
 TOP_FINAL_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/final $(TOP_CONFIG) $(TILE_GDS))
 
@@ -120,7 +123,15 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_STAMP)
 # router now stops after 10 and keeps that overflow, and detailed routing,
 # which has the exact tracks, resolves it or leaves markers that sign-off's
 # routing and DRC checks report.
-TOP_GRT_SETTINGS := GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose"
+#
+# The stage's repair_design keeps a slew margin of 20%: on run top-10's
+# routed layout sign-off read 37 pins at SS between 320 and 406 ps (limit
+# 320) that the repair on global routes had left under the limit. After the
+# stage, the long nets that the timer does not reach get buffers
+# (flow/erft_dfe/grt_post.tcl).
+TOP_UNTIMED_SETTINGS := UNTIMED_CHAIN_STEP=80 UNTIMED_SLEW_SHARE=0.8 UNTIMED_BUFFER=BUFx4f_ASAP7_75t_R
+TOP_GRT_SETTINGS := GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose" \
+  SLEW_MARGIN=20 POST_GLOBAL_ROUTE_TCL=$(TOP_SCRIPTS)/grt_post.tcl $(TOP_UNTIMED_SETTINGS)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_GRT_STAMP)
 	$(TOP_ORFS) do-grt $(TOP_GRT_SETTINGS)
@@ -141,7 +152,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds ;
 # checks for the database itself.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/erft_dfe/eco
 TOP_ECO_HOLD_MARGIN ?= 5
-TOP_ECO_STAMP := $(shell echo "$(TOP_ECO_HOLD_MARGIN)" | flow/stamp.sh $(TOP_STAMPS)/eco /dev/stdin flow/common/eco.tcl)
+TOP_ECO_STAMP := $(shell echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_UNTIMED_SETTINGS)" | flow/stamp.sh $(TOP_STAMPS)/eco /dev/stdin \
+  flow/common/eco.tcl $(addprefix $(TOP_SCRIPTS)/,eco.tcl untimed_nets.tcl))
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
@@ -149,7 +161,7 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_STAMP)
 	rm -f $@
 	ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=1 ECO_SETUP=1 \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	  $(TOP_ORFS) $(TOP_UNTIMED_SETTINGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_FINAL_STAMP)
