@@ -75,7 +75,11 @@ check: it holds the SDCs' insertion constants to the tile abstract's latency
 at every corner (bad-input test `tests/timing/bad_insertion.sh`, both in
 `scripts/final_checks.sh`). Sign-off reads the written delays,
 [0.142, 2.244] ns, as easier than [0, 2] and fails `sdc`, also in CI's early
-run, where the rows keep it open.
+run, where the rows keep it open. Tried again on sign-off 1.6d
+(`signoff run signoff/erft_dfe.toml --only sdc` on run top-10's layout, commit
+429df91): the same two items fail on the same 348 ports, and
+`signoff help levels` states that the top's clock figures count only its own
+registers, not blocks' registers.
 
 ## Using it
 
