@@ -1130,3 +1130,72 @@ The sibling split brings the balance and the setup at global routing back
 to top-10's, and both test-mode repairs now end at their margin on global
 routes. Top-12 has not been routed in detail: that takes longer than was
 left in the session.
+
+Untimed long nets
+-----------------
+
+The two worst slew pins of run top-10's routed layout
+(``u_adapt.g_total[0].term[57]`` D at 685.2 ps and ``g_total[1].term[0]`` D
+at 518.9 ps against 320, sign-off ``electrical``, SS) were read on run
+top-12's placed and globally routed databases (probes on copies; nothing
+written back). Each is a two-pin net of 222 to 224 um from an XOR2x2 to the
+register, 479 to 483 ps on placement estimates at 3_place and at 5_1_grt,
+so repair_design had them in front of it at placement, after the tree and
+at global routing and left them. Their drivers have no arrival: the XOR
+adds ``stat_h1[0]`` of tiles 6 and 7, and each tile ties ``stat_h1[0]`` and
+``stat_h2[0]`` low inside (TIELOx1 in its final netlist), so its Liberty
+view gives those two outputs no arc. repair_design visits only drivers that
+the timer reaches; ``set_input_delay`` on the tile pins gave them no arrival
+either. ``report_check_types -max_slew`` still reads their slew, as sign-off
+does.
+
+flow/erft_dfe/untimed_nets.tcl now buffers every signal net whose driver
+has no arrival and whose load reads more than 80% of the slew limit: a
+chain of BUFx4f on the line to that load, one each 80 um. It runs after the
+global-route stage's repairs (flow/erft_dfe/grt_post.tcl, then legalisation
+and incremental global routing) and after the ECO's repair_design
+(flow/erft_dfe/eco.tcl). On top-12's globally routed copy it found four
+nets: the three pair-sum nets above and ``g_total[1].term[57]``, and the
+``test_mode`` net to tiles 5 to 7 (constant in func), 12 buffers in all;
+the two pair-sum pins then read 74 and 73 ps on placement estimates.
+
+The stage's repair_design also keeps a 20% slew margin now
+(``SLEW_MARGIN=20`` at global routing only): run top-10's routed layout had
+37 more pins at SS between 320 and 406 ps that the repair on global routes
+had left under 320.
+
+Run top-13 (from top-12's tree)
+-------------------------------
+
+Run top-13 is top-12's database from the clock tree on (its placement and
+tree, release clone's build folder, commit 0a4f852), through the new
+global-route stage at 14 threads. The tile's ECO and abstract were rebuilt
+first at that commit, since the common ECO script had changed; the tile
+ECO's route went 281, 35, 0 markers as in tile-8, and the abstract's
+content came out the same, so the top kept its stages up to the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route stage (flow's figures)
+     - top-12
+     - top-13
+   * - slew repair on global routes
+     - 15 violations, 27 buffers
+     - 82 violations (20% margin), 134 buffers in 77 nets, 5 resized
+   * - untimed nets
+     - none buffered
+     - 12 buffers on 4 nets (the three pair sums at 448, 497, 371 ps on
+       global routes, and ``test_mode`` to tiles 5 to 7)
+   * - setup after the repair (SS)
+     - -32.6 ps
+     - -33.5 ps (``g_tile[6]`` sample_valid_in, 80 endpoints)
+   * - hold repair: buffers, hold after
+     - 456, +20.0 ps
+     - 465, +20.0 ps
+   * - stage time
+     - 28 min (4 threads, beside another run)
+     - 13 min 51 s (14 threads)
+   * - utilization, strip, channels (scripts/check_floorplan.py)
+     - 53.7%, 15.8%, 7.99 um
+     - 53.7%, 15.8%, 7.99 um (1,628 passed)
