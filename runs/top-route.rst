@@ -1199,3 +1199,9 @@ content came out the same, so the top kept its stages up to the tree.
    * - utilization, strip, channels (scripts/check_floorplan.py)
      - 53.7%, 15.8%, 7.99 um
      - 53.7%, 15.8%, 7.99 um (1,628 passed)
+
+Top-13 was routed in detail at 14 threads, alone on the machine, in 1 h 39
+min 43 s at a peak of 28.8 GB (top-10: 2 h 21 min at 12 threads). The
+router's marker counts ran 28,259, 6,494, 5,659, 247, 11 and 0, and the
+routed layout has 792,070 um of wire and 592,383 vias. The flow's own
+finishing stage (fill, extraction, GDS merge) then took under five minutes.
