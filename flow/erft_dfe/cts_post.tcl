@@ -533,6 +533,13 @@ repair_design -verbose
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Scan port buffers
+# In run top-13 the scan_in port buffers stood at 3_place and were gone at
+# 4_cts, most likely taken by this setup repair's buffer removal. Sign-off
+# then failed port_buffers on 9 ports and read -105.4 ps of shift hold at SS
+# from scan_in[9], which drove its first SI directly.
+set_dont_touch [get_cells -quiet {scan_in_*_port_buffer scan_out_*_port_buffer}]
+
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing_helper -max_buffer_percent 40
 
