@@ -29,6 +29,26 @@ detailed_placement
 
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 10 -allow_congestion
+
+# Clock wires as extracted
+# On run top-13's routed layout the extraction put the register leaves 121
+# ps and the tiles 56 ps earlier at SS than the global-route estimate that
+# this balance had used, so the top's registers ran about 60 ps ahead of the
+# tiles' after routing. On that run's global routes, the platform's layer
+# resistance at 0.6 and capacitance at 0.8 brought the estimate within 4.3 ps
+# of the extraction on average for the 457 leaves and 1.6 ps for the tiles
+# (22 ps standard deviation per leaf). The balance reads only clock
+# arrivals, and the slack reported at the end reads the same scaled wires.
+set platform_rc [read [open $::env(PLATFORM_DIR)/setRC.tcl]]
+set scaled 0
+foreach {line layer resistance capacitance} [regexp -all -inline -line \
+    {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)$} $platform_rc] {
+  set_layer_rc -layer $layer -resistance [expr {0.6 * $resistance}] -capacitance [expr {0.8 * $capacitance}]
+  incr scaled
+}
+if {$scaled != 6} {
+  utl::error FLW 962 "Expected the platform's RC of M2 to M7, found $scaled layers."
+}
 estimate_parasitics -global_routing
 sta::worst_slack_cmd max
 
