@@ -62,6 +62,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Clock nets lose their non-default rule
+# Routed again as it stands, with no cell changed, run tile-8's routed tile
+# showed 223 markers after one pass, every one M1 or M2 spacing between a
+# clock net and a rail under the rule's double spacing, and none with the
+# rule cleared. Sign-off holds those nets to the LEF's spacing.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Setup, then hold with delay cells, the other cells fixed in place
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -128,9 +139,6 @@ global_route -end_incremental
 # only the nets without wires but still visit every region (40 minutes a
 # pass on the tile at 2 threads). One such pass is taken here, then passes
 # that repair only around markers, as the stock schedule's from its fourth.
-# A routed database read back shows about 230 M1 and M2 spacing markers that
-# its own route did not have, so the repair passes are needed even for an
-# unchanged layout.
 proc route_eco {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -single_step_dr
   drt::step_dr 7 0 3 8 0 8 0.95 3 1
