@@ -276,6 +276,16 @@ taps included.
      - not run
      - not read
      - 53.7%
+   * - top-13
+     - erft_dfe
+     - routed, top-12's tree with the new global-route stage, no ECO
+     - -100.5
+     - -2,176
+     - -8.4 (func), -55.2 (shift)
+     - 0
+     - not run
+     - 5,660.4 (sign-off's cell_area_um2)
+     - 53.7% (global routing)
 
 Records
 -------

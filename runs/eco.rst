@@ -113,3 +113,31 @@ line (230) and cut spacing (239). The first repair pass over them was still
 running after 71 minutes, when the session's landing time came, so the
 ECO at the top has not been seen to converge and has no after figures. On
 the tile the same schedule went from 327 markers to 0 in two passes.
+
+Markers of a routed database routed again
+-----------------------------------------
+
+The top's ECO left 4,433 markers after its first routing pass on top-10
+(417 new cells) and 5,886 on top-13 (66 new cells), so most of them do not
+come from the change. A probe read run tile-8's routed tile (base variant,
+5_route.odb) and ran the ECO's first pass on it with no cell changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Before the pass
+     - markers
+   * - nothing
+     - 223
+   * - the ECO's wire copy around an extraction
+     - 223
+   * - non-default rule cleared on the 65 nets that had one
+     - 0
+
+Every one of the 223 was M1 or M2 metal spacing between a clock net (the
+tree's nets, delay nets and gated clocks) and VDD or VSS, checked against
+the tree's double-spacing rule. Sign-off's routing check holds such nets to
+the LEF's spacing ("nets with a non-default rule were held to the LEF's
+spacing" in its note), and passed on the same layouts. The ECO now clears
+the rule on every net before it repairs and routes (flow/common/eco.tcl).
+Whether that also removes most of the top's markers has not been run yet.

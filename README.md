@@ -14,30 +14,40 @@ monitor in five SRAMs, memory BIST and a test data register.
 
 The routed macro of run top-10 (671.1 x 229.2 um) with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
 
-**Status: not signed off.** Both levels reach GDS. `make signoff` ran from
-a clean clone: its tile (run tile-8) passes its whole sign-off run
-(`SIGNOFF PASS erft_tile: 26 passed`, setup +61.5 ps, hold +6.2 ps), and its
-top (run top-11) was stopped at global routing, 53 ps further from setup
-than run top-10, because of a clock-tree change that the run carried
-(runs/top-route.rst). The top's figures below are still those of run top-10
-on run tile-7, routed without its ECO and signed off in two parts. That
-sign-off passes design, bench, coverage, mutants, gatesim, equiv, rtl,
-structure, crossings, placement, macros, grid, parasitics, corners, power,
-ir, lvs, constrained and exceptions, and stands open on slack, clocks,
-electrical, routing and sdc (signoff/pending). The sdc rows are sign-off's
-own ('tool:', below), and the drc part did not finish. The RTL was frozen
-at commit ea7f29c and changed since for two design review cases only
-(doc/specification.rst, "RTL freeze"). Each figure below names the run that
-made it (runs/README.rst).
+**Status: not signed off.** Both levels reach GDS. The tile of run tile-8,
+built by `make signoff` in a clean clone, passes its whole sign-off run
+(`SIGNOFF PASS erft_tile: 26 passed`, setup +61.5 ps, hold +6.2 ps). The
+latest top, run top-13, was built by make in that clone from tile-8 and
+top-12's tree, routed in detail with no marker, and signed off in part
+without its ECO (runs/top-route.rst, "Sign-off of top-13 without its ECO").
+That part run passes placement, macros, grid, power, ir, lvs, corners,
+parasitics, routing, constrained and exceptions, and stands open on slack,
+clocks, electrical and sdc (signoff/pending). drc and the checks that do not
+read the layout were not run on top-13; on top-10 they passed, apart from
+drc, which did not finish. The sdc rows are sign-off's own ('tool:',
+below). The RTL was frozen at commit ea7f29c and changed since for two
+design review cases only (doc/specification.rst, "RTL freeze"). Each
+figure below names the run that made it (runs/README.rst).
 
-`make signoff` takes longer than a working session here: the tile took 76
-minutes, the top reached global routing 1 hour 34 minutes after it, and the
-top's detailed routing (2 hours 21 minutes in run top-10), its ECO and the
-top's sign-off follow. The ECO on the routed top, run on top-10, and run
-top-12 (top-11's placement with the corrected clock-tree change) are in
-runs/top-route.rst. The hand-off views were built from top-10 and tile-7
-(`make handoff`, runs/final-checks.rst), and the integration notes give the
-measured figures of those runs ("Measured figures").
+Top-13's open items share one measured cause. The routed balance works on
+global-route parasitics that put the clock 121 ps late at the top's
+register leaves and 56 ps late at the tiles, so after routing the top's
+registers take the clock about 60 ps before the tiles' registers. The
+balance now uses layer RC scaled to the extraction
+(flow/erft_dfe/clock_routed.tcl), and the scan port buffers are kept
+through the tree stage's repair. Neither change has been run on a top yet.
+
+`make signoff` takes longer than a working session here: the tile takes
+about 75 minutes, the top about 2 hours 20 minutes to global routing and 1
+hour 40 minutes in detailed routing, and its ECO and sign-off follow. The
+stages are stamped by content, so a second `make signoff` in the same clone
+starts from the first stage whose inputs changed. The ECO on the routed top
+was started on top-10 and top-13 and stopped in its first repair pass each
+time. On the tile, most markers of such a pass came from the clock nets'
+non-default rule, which the ECO now clears (runs/top-route.rst). The
+hand-off views were built from top-10 and tile-7 (`make handoff`,
+runs/final-checks.rst), and the integration notes give the measured figures
+of those runs ("Measured figures").
 
 ## Targets and measured results
 
@@ -45,15 +55,15 @@ measured figures of those runs ("Measured figures").
 |---|---|---|---|
 | Throughput | 48 symbols per cycle (51 GBd) | 48 | bench `workload` |
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
-| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +49.7 ps (sign-off); top -89.6 ps, 70 endpoints, in the adaptation's sums (sign-off, func and mbist, no ECO) | tile-7, top-10 |
-| Hold at FF, 8 ps | not negative | tile +6.1 ps (sign-off); top -28.7 ps in func (56 endpoints), -52.8 ps in shift and -72.7 ps in capture (sign-off, no ECO); at SS shift reads -163.0 ps at a scan link into the TDR | tile-7, top-10 |
-| Clock within 30 ps of the common mean | every register, each corner | tile 29.4 ps sign-off skew; top fails sign-off's port skew at the output registers (48.5 ps against 47.1 at FF, 12 of 97); flat timing of the macro in func: farthest register 146.9 ps from the common mean at SS (open) | tile-7, top-10 |
+| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +61.5 ps (sign-off); top -100.5 ps, 90 endpoints, from tile 7 into the adaptation's pair sums (sign-off, func and mbist, no ECO) | tile-8, top-13 |
+| Hold at FF, 8 ps | not negative | tile +6.2 ps (sign-off); top -8.4 ps in func (9 endpoints), -55.2 ps in shift and capture at scan_in[9] (sign-off, no ECO); at SS shift and capture read -105.4 ps there | tile-8, top-13 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 29.4 ps sign-off skew; top fails sign-off's port skew at the output registers (49.7 ps against 47.1 at SS, 5 of 97; passes at TT and FF); clock-pin slew at TT 49.0 ps at most (limit 60); flat timing of the macro: farthest register 146.9 ps from the common mean at SS on top-10, not run on top-13 (open) | tile-7, top-13, top-10 |
 | Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 51.9% routed | tile-7 |
 | Top utilization | 53% | 53.6% over the core, 15.7% over the strip (final database) | top-10 |
 | Channels | 10 um or less | 7.99 um | top-10 |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top signals on M2-M7 (748 mm of wire, 4.4 mm on M7), M8-M9 power only | tile-6, top-6 |
 | SLVT share | 35% or less | 0.80% of the macro's 305,793 cells | top-10 |
-| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | func: tile 0.21% and top 0.45% VDD, 0.56% VSS at the workload (sign-off), 0.96% on the worse rail at 1.25 times it; shift: 0.48% VDD, 0.47% VSS, top grid and tile together (scripts/shift_ir.py) | tile-7, top-10 |
+| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | func: tile 0.21% and top 0.45% VDD, 0.56% VSS at the workload (sign-off; top-13: 0.37% and 0.53%), 0.96% on the worse rail at 1.25 times it; shift: 0.48% VDD, 0.47% VSS, top grid and tile together (scripts/shift_ir.py) | tile-7, top-10 |
 | Idle power | 15% of full load or less | 5.85% held samples, 7.05% with noise, on the final netlists | top-10, tile-7 |
 | Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-10 |
 | Line and branch coverage | 90% | top 100% / 100% | sign-off `coverage` |
@@ -93,8 +103,8 @@ and is needed for the tests. Nothing else is installed.
 | `make test` | the checks that CI runs (below); ends with a line "N passed, N failed" |
 | `make tile-eco tile-abstract` | the tile to GDS through its slew and hold ECO, and its abstract for the top (one session a corner) |
 | `make top-final` | the top to GDS on the tile's abstract |
-| `make top-eco` | a slew, setup and hold ECO on the routed top that routes only the nets it changed, finished as the eco variant (converges on the tile; at the top, on run top-10, its first routing pass took 34 minutes and left 4,433 markers, and the repair passes were not seen to end, runs/eco.rst) |
-| `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`; the tile's sign-off runs beside the top's flow and the checks beside the top's sign-off, at fixed thread counts; builds the hand-off views; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks and views pass (run from a clean clone through the tile and the top's global routing so far) |
+| `make top-eco` | a slew, setup and hold ECO on the routed top that routes only the nets it changed, finished as the eco variant (converges on the tile; at the top its first routing pass left 4,433 markers on top-10 and 5,886 on top-13, and neither run was seen to end; it now clears the clock nets' non-default rule first, runs/eco.rst) |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`; the tile's sign-off runs beside the top's flow and the checks beside the top's sign-off, at fixed thread counts; builds the hand-off views; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks and views pass (its stages have run from a clean clone through the tile's sign-off and the top's detailed routing, run top-13, so far) |
 | `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"; run at the top on top-10 and tile-7) |
 | `make scan-tile`, `make scan-top` | chain tracing, the hand-off chain file and the staggered shift simulation |
 | `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, staggered shift and capture, memory BIST through the TDR on both final netlists, `scan_en` timing, the test-mode input budgets against the tile's insertion delay, parked-branch aging, flat timing in every mode and corner, idle power, shift IR |
