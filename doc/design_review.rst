@@ -153,10 +153,10 @@ the design as it stood, and the design was changed only where that failed.
        allowance: the review's example (core reset register to the AXI state
        register) had +8.4 ps of hold and -31.6 ps with 40 ps of skew, and
        the allowance cost 148 hold buffers. Sign-off ``slack`` on the top.
-     - fixed in the constraints; on the routed top of run top-10, without
-       its ECO, func misses setup by 89.6 ps and hold by 35.3 ps (SS), and
-       shift and capture miss hold on a scan link into the TDR by up to
-       163.0 ps (runs/top-route.rst), open
+     - fixed in the constraints; on the routed top of run top-13, without
+       its ECO, func misses setup by 100.5 ps and hold by 25.0 ps (SS), and
+       shift and capture miss hold by up to 105.4 ps at scan_in[9], whose
+       port buffer the tree stage removed (runs/top-route.rst), open
    * - S2
      - Idle lanes park the gated clock branches for years while the running
        ones toggle, and bias temperature instability then skews them apart
