@@ -379,3 +379,35 @@ The two tiles differ only by their ECOs. The abstract's LEF is the same
 file, and its SS arrival of 243.8 ps stays within the SDCs' 244 ps constant.
 The top stands on tile-7 in runs top-10 and earlier and on tile-8 in runs
 top-11 and top-12.
+
+Run tile-9: the tile's ECO without the clock nets' rule
+-------------------------------------------------------
+
+Run tile-9 is tile-8's routed tile (release clone) through the ECO at
+commit cef3b31, which clears every net's non-default rule before it
+repairs and routes, then finished, streamed and abstracted again at 14
+threads. The repair was the same as tile-8's (6 cells added, 10 nets routed
+again); the route converged in fewer markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO route
+     - tile-8 (rule kept)
+     - tile-9 (rule cleared)
+   * - markers after each pass
+     - 281, 35, 0
+     - 56, 6, 0
+   * - setup / hold at SS on the ECO's extraction
+     - -6.8 / +23.5 ps
+     - -6.4 / +23.4 ps
+   * - hold at FF on the ECO's extraction
+     - +6.2 ps
+     - +6.4 ps
+
+Its whole sign-off run (``signoff run signoff/erft_tile.toml -j 8
+--record``) ended ``SIGNOFF PASS erft_tile: 26 passed`` in 12 minutes:
+setup +61.0 ps (``capture_out[37]`` to ``slicer_bank/sample_maps[152]``),
+hold +6.4 ps, IR 0.21% on both rails, clock-pin slew 52.8 ps at TT,
+1.93 mW. runs/signoff.csv holds its figures (written by that run). The
+abstract's insertion delay at SS is now 243.5 ps (tile-8: 243.8 ps).
