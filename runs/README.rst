@@ -276,6 +276,16 @@ taps included.
      - not run
      - not read
      - 53.7%
+   * - tile-9
+     - erft_tile
+     - routed, tile-8 through the ECO with the clock rule cleared
+     - +61.0
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 4,287.5
+     - not read
    * - top-13
      - erft_dfe
      - routed, top-12's tree with the new global-route stage, no ECO

@@ -16,8 +16,9 @@ The routed macro of run top-10 (671.1 x 229.2 um) with its eight tiles along the
 
 **Status: not signed off.** Both levels reach GDS. The tile of run tile-8,
 built by `make signoff` in a clean clone, passes its whole sign-off run
-(`SIGNOFF PASS erft_tile: 26 passed`, setup +61.5 ps, hold +6.2 ps). The
-latest top, run top-13, was built by make in that clone from tile-8 and
+(`SIGNOFF PASS erft_tile: 26 passed`, setup +61.5 ps, hold +6.2 ps), and
+so does run tile-9, tile-8 through the current ECO (setup +61.0 ps, hold
++6.4 ps, runs/tile-route.rst). The latest top, run top-13, was built by make in that clone from tile-8 and
 top-12's tree, routed in detail with no marker, and signed off in part
 without its ECO (runs/top-route.rst, "Sign-off of top-13 without its ECO").
 That part run passes placement, macros, grid, power, ir, lvs, corners,
@@ -55,8 +56,8 @@ of those runs ("Measured figures").
 |---|---|---|---|
 | Throughput | 48 symbols per cycle (51 GBd) | 48 | bench `workload` |
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
-| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +61.5 ps (sign-off); top -100.5 ps, 90 endpoints, from tile 7 into the adaptation's pair sums (sign-off, func and mbist, no ECO) | tile-8, top-13 |
-| Hold at FF, 8 ps | not negative | tile +6.2 ps (sign-off); top -8.4 ps in func (9 endpoints), -55.2 ps in shift and capture at scan_in[9] (sign-off, no ECO); at SS shift and capture read -105.4 ps there | tile-8, top-13 |
+| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +61.0 ps (sign-off); top -100.5 ps, 90 endpoints, from tile 7 into the adaptation's pair sums (sign-off, func and mbist, no ECO) | tile-9, top-13 |
+| Hold at FF, 8 ps | not negative | tile +6.4 ps (sign-off); top -8.4 ps in func (9 endpoints), -55.2 ps in shift and capture at scan_in[9] (sign-off, no ECO); at SS shift and capture read -105.4 ps there | tile-9, top-13 |
 | Clock within 30 ps of the common mean | every register, each corner | tile 29.4 ps sign-off skew; top fails sign-off's port skew at the output registers (49.7 ps against 47.1 at SS, 5 of 97; passes at TT and FF); clock-pin slew at TT 49.0 ps at most (limit 60); flat timing of the macro: farthest register 146.9 ps from the common mean at SS on top-10, not run on top-13 (open) | tile-7, top-13, top-10 |
 | Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 51.9% routed | tile-7 |
 | Top utilization | 53% | 53.6% over the core, 15.7% over the strip (final database) | top-10 |
