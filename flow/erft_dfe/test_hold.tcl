@@ -52,12 +52,15 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
   -max_buffer_percent 10 -verbose
 global_connect
 
+# The incremental route keeps the first route's overflow, as that route
+# does: without -allow_congestion it stopped run top-14's capture session
+# after the repair (GRT-0116), while the shift session had passed.
 global_route -start_incremental
 set result [catch {detailed_placement} message]
 if {$result != 0} {
   error "Detailed placement after the $mode hold repair failed: $message"
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 estimate_parasitics -global_routing
 report_slack after
