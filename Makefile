@@ -2,6 +2,11 @@
 
 .DEFAULT_GOAL := help
 
+# A target whose recipe fails is removed, so that a stage stopped after it
+# wrote its database is not taken as done (run top-14's tree stage stopped in
+# its capture session with 4_cts.odb already written by the flow's do-cts).
+.DELETE_ON_ERROR:
+
 include flow/tile.mk
 include flow/top.mk
 include tests/xcheck/xcheck.mk
