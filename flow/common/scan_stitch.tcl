@@ -285,9 +285,14 @@ proc reorder_scan_chains_by_leaf {in_ports out_ports} {
   foreach in_port $in_ports out_port $out_ports {
     # The chain as stitched: from the scan_in port, through its buffers, to
     # the first SI, and back from scan_out through its buffers to the last QN
+    # The walk stops at the net that feeds an SI directly (depth 16 turns the
+    # search through buffers off): stopping at the first net that reaches an
+    # SI at all, the port's own net, left the port buffer unloaded once the
+    # chain was wired again, and removed it (9 of the top's 10 scan_in ports
+    # in run top-14).
     set start_net [[$block findBTerm $in_port] getNet]
     set steps 0
-    while {[scan_next_flop $start_net] eq ""} {
+    while {[scan_next_flop $start_net 16] eq ""} {
       set next ""
       foreach iterm [$start_net getITerms] {
         if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
