@@ -150,6 +150,32 @@ proc route_eco {} {
   drt::step_end
 }
 
+# This stage's log, which the flow's run target writes through tee
+proc stage_log_path {} {
+  if {![info exists ::env(RUN_LOG_NAME_STEM)]} {
+    return ""
+  }
+  return $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+}
+proc stage_log_size {} {
+  set path [stage_log_path]
+  if {$path eq "" || ![file exists $path]} {
+    return 0
+  }
+  return [file size $path]
+}
+proc stage_log_since {start} {
+  set path [stage_log_path]
+  if {$path eq "" || ![file exists $path]} {
+    error "ECO: no stage log to read the router's messages from"
+  }
+  set log [open $path]
+  seek $log $start
+  set text [read $log]
+  close $log
+  return $text
+}
+
 # A repair that changed nothing leaves the route as it was, since a routing
 # pass on the routed top visits the whole die: in run top-10's ECO the first
 # pass took 20 minutes for a fifth of it at 4 threads.
@@ -158,9 +184,11 @@ if {$new_cells == 0 && [dict size $touched] == 0} {
 } else {
   # The router can stop with DRT-1231 on a pin of a net that the ECO did not
   # touch, whose old wire then blocks its only access. That net loses its wire
-  # too and the route starts again, a few times at most.
+  # too and the route starts again, a few times at most. DRT-0206 is handled
+  # the same way.
   set retries 0
   while 1 {
+    set log_start [stage_log_size]
     utl::teeStringBegin
     set failed [catch route_eco message]
     set route_log [utl::teeStringEnd]
@@ -168,8 +196,27 @@ if {$new_cells == 0 && [dict size $touched] == 0} {
       break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || [incr retries] > 4} {
+    # DRT-0206 (run top-10's ECO: "checkConnectivity break, net core_clk")
+    # names a net whose old and new wires did not join: it loses its wire
+    # and the route starts again, as above.
+    # The router prints that line on standard output, not through the
+    # logger, so it is read from this stage's log file.
+    set breaks [regexp -all -inline {checkConnectivity break, net (\S+)} [stage_log_since $log_start]]
+    if {(![llength $pins] && ![llength $breaks]) || [incr retries] > 4} {
       error "ECO route stopped: $message"
+    }
+    foreach {line name} $breaks {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "ECO route stopped on a break in $name, which names no net"
+      }
+      puts "ECO: $name did not connect, so it is routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
     foreach {line pin} $pins {
       set iterm [$block findITerm $pin]
