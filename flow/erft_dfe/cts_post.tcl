@@ -535,9 +535,11 @@ estimate_parasitics -placement
 
 # Scan port buffers
 # In run top-13 the scan_in port buffers stood at 3_place and were gone at
-# 4_cts, most likely taken by this setup repair's buffer removal. Sign-off
-# then failed port_buffers on 9 ports and read -105.4 ps of shift hold at SS
-# from scan_in[9], which drove its first SI directly.
+# 4_cts. Sign-off then failed port_buffers on 9 ports and read -105.4 ps of
+# shift hold at SS from scan_in[9], which drove its first SI directly. Run
+# top-14, with this dont_touch, lost them too: the scan reorder above had
+# removed them (fixed in flow/common/scan_stitch.tcl). The dont_touch stays,
+# so that the setup repair below cannot remove them either.
 set_dont_touch [get_cells -quiet {scan_in_*_port_buffer scan_out_*_port_buffer}]
 
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
