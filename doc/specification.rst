@@ -363,6 +363,14 @@ ordinary synchronous path. The TDR (test_clk0) and the BIST engine (core_clk)
 cross through ``erft_sync`` on the start bit and on the done flag, and the pass
 and fail bits are read only while the synchronized done flag is set.
 
+Tile budgets. A tile's ports are timed from the mean clock arrival at its
+registers. Inputs from the strip have an input delay of 500 ps and the samples
+one of 420 ps. Outputs to the strip have an output delay of 500 ps, which
+leaves the top about half a cycle for the wire to its register. The statistics
+are the exception, because the adaptation adds two tiles' statistics in the
+cycle that they arrive and the far tiles' sums cross half the strip first.
+They have an output delay of 700 ps into a 25 fF load.
+
 Floorplan
 ---------
 

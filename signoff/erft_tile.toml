@@ -58,6 +58,13 @@ input_ns = [0.0, 0.5]
 name = "reset_n"
 input_ns = [0.0, 0.5]
 
+# Statistics, which the top adds across the macro in the next cycle
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.7]
+load_ff = 25
+
 [[timing.port]]
 name = "scan_*"
 modes = ["shift", "capture"]

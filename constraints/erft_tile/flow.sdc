@@ -14,6 +14,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
+# The statistics cross the macro to the adaptation, so their load is the
+# top's long wire (25.5 fF at tile 7's stat_level[54] in run top-13).
+set_load 25 [get_ports {stat_*}]
+
 # Port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
@@ -34,9 +38,20 @@ set_input_delay {*}$outside -max 500 $strip_inputs
 set_input_delay {*}$outside -min 0 $strip_inputs
 
 # Registered outputs to the strip
-set strip_outputs [get_ports {map_out[*] map_valid_out symbol_out[*] symbol_valid_out capture_out[*] capture_valid_out stat_* monitor_error[*] monitor_symbol[*] monitor_valid}]
+set strip_outputs [get_ports {map_out[*] map_valid_out symbol_out[*] symbol_valid_out capture_out[*] capture_valid_out monitor_error[*] monitor_symbol[*] monitor_valid}]
 set_output_delay {*}$outside -max 500 $strip_outputs
 set_output_delay {*}$outside -min 0 $strip_outputs
+
+# Statistics to the adaptation
+# The top adds two tiles' statistics in the cycle that they arrive, after a
+# wire across the strip, so they must leave the tile 200 ps earlier than the
+# strip's budget allows. In run top-13 tile 7's stat_level[54] reached its
+# pin 564 ps after the tile's clock pin (the sum register's gated clock 110
+# ps after the mean, its QN loaded by nine pins), and the top's pair sum
+# missed setup by 100.5 ps.
+set stat_outputs [get_ports {stat_*}]
+set_output_delay {*}$outside -max 700 $stat_outputs
+set_output_delay {*}$outside -min 0 $stat_outputs
 
 # Test controls and scan ports
 # test_mode and scan_en have no case analysis here, unlike in the sign-off
