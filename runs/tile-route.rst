@@ -411,3 +411,50 @@ setup +61.0 ps (``capture_out[37]`` to ``slicer_bank/sample_maps[152]``),
 hold +6.4 ps, IR 0.21% on both rails, clock-pin slew 52.8 ps at TT,
 1.93 mW. runs/signoff.csv holds its figures (written by that run). The
 abstract's insertion delay at SS is now 243.5 ps (tile-8: 243.8 ps).
+
+Run tile-10: the statistic budget and the kept scan port buffers
+----------------------------------------------------------------
+
+Run tile-10 is the tile from synthesis at commit 1a41e00 (14 threads, beside
+top-14's detailed route, in a build folder of its own), with two changes:
+
+* The statistic outputs have an output delay of 700 ps into 25 fF, against
+  the strip's 500 ps into 10 fF (constraints/erft_tile/flow.sdc and
+  func.sdc, and a ``stat_*`` port entry in signoff/erft_tile.toml). On
+  tile-9's final layout ``stat_level[54]`` reached its pin 613.0 ps after the
+  clock port at SS, with 149.2 ps of slack to the strip's budget: its
+  register's gated clock arrived at 354.0 ps, 110 ps after the mean, and its
+  QN drove nine pins with 180 ps of slew before a BUFx2 at the port.
+* The scan reorder keeps the port buffers (0 link buffers removed, against
+  10 in tile-9's tree stage).
+
+Synthesis gave the same cell area as tile-9 (4,270.1 um2). Detailed routing
+took 51 min 38 s beside the top and ended with 0 markers after 9,929, 1,510,
+1,120, 41, 3, 2, 2 and 2. The ECO added 14 cells and routed 25 nets again
+without a restart. On the ECO's extraction setup read -7.7 ps before and
+-7.6 ps after at SS, and hold at FF -3.2 ps before and +6.0 ps after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-9
+     - tile-10
+   * - clock to ``stat_level[54]`` at 23 fF, SS (abstract)
+     - 551.1 ps
+     - 403.6 ps
+   * - clock to the statistic outputs at 23 fF, SS, worst / median
+     - 553.4 / 484.0 ps
+     - 514.7 (``stat_level[37]``) / 409.5 ps
+   * - abstract's insertion delay at SS
+     - 243.5 ps
+     - 236.9 ps
+   * - utilization (scripts/check_floorplan.py, final layout)
+     - 51.9%
+     - 52.0% (746 passed)
+   * - sdc check on tile-9's layout with the new budgets
+     - not run
+     - 29 of 29 passed (``--only sdc``)
+
+The abstract's LEF differs from tile-9's in pin positions only, by up to
+0.2 um along the north edge, so the top is built again from synthesis.
