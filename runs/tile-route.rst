@@ -456,5 +456,6 @@ without a restart. On the ECO's extraction setup read -7.7 ps before and
      - not run
      - 29 of 29 passed (``--only sdc``)
 
-The abstract's LEF differs from tile-9's in pin positions only, by up to
-0.2 um along the north edge, so the top is built again from synthesis.
+The abstract's LEF differs from tile-9's in 237 pin shapes, moved by up to
+18.7 um, and in 12 obstruction lines by 0.014 um at most, so the top is built
+again from synthesis.
