@@ -26,15 +26,15 @@ erft_tile,bench_latency_cycles,13
 erft_tile,bench_symbols_per_cycle,48
 erft_tile,bench_workload_end_ns,1879.29
 erft_tile,bench_workload_start_ns,417.306
-erft_tile,cell_area_um2,4287.45
+erft_tile,cell_area_um2,4295.18
 erft_tile,core_area_um2,8329.85
 erft_tile,die_area_um2,8736.92
 erft_tile,excepted_endpoints,0
 erft_tile,exceptions,6
-erft_tile,hold_slack_ns,0.00639
+erft_tile,hold_slack_ns,0.006634
 erft_tile,period_ns,0.94118
-erft_tile,power_mw,1.92767
-erft_tile,setup_slack_ns,0.061039
+erft_tile,power_mw,1.93
+erft_tile,setup_slack_ns,0.013533
 erft_tile,synth_cells,34745
 erft_tile,timed_endpoints,23211
-erft_tile,wire_length_um,160608
+erft_tile,wire_length_um,159510

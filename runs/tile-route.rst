@@ -459,3 +459,40 @@ without a restart. On the ECO's extraction setup read -7.7 ps before and
 The abstract's LEF differs from tile-9's in 237 pin shapes, moved by up to
 18.7 um, and in 12 obstruction lines by 0.014 um at most, so the top is built
 again from synthesis.
+
+Tile-10's whole sign-off run (``make signoff`` in that build folder at
+commit e6157af, ``-j 3`` beside the top's flow) ended ``SIGNOFF PASS
+erft_tile: 26 passed`` in 35 minutes. runs/signoff.csv holds its figures
+(written by that run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - tile-9
+     - tile-10
+   * - setup at SS
+     - +61.0 ps
+     - +13.5 ps (``stat_level[37]``, the statistic budget; next
+       ``stat_level[60]`` +22.3 ps)
+   * - hold at FF
+     - +6.4 ps
+     - +6.6 ps
+   * - clock skew, port skew
+     - 28.1 ps, 15.9 ps
+     - 45.0 ps, 19.1 ps
+   * - clock-pin slew at TT, worst
+     - 52.8 ps
+     - 39.7 ps
+   * - static IR drop, worst rail
+     - 0.21% (1.49 mV)
+     - 0.20% (1.42 mV)
+   * - cell area, wire
+     - 4,287.5 um2, 160,608 um
+     - 4,295.2 um2, 159,510 um
+   * - power in the workload
+     - 1.93 mW
+     - 1.93 mW
+
+The tightest tile paths are now the statistic outputs, as intended. The
+clock skew rose by 17 ps with the new placement; its cause was not read.
