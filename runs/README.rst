@@ -296,6 +296,26 @@ taps included.
      - not run
      - 5,660.4 (sign-off's cell_area_um2)
      - 53.7% (global routing)
+   * - top-14
+     - erft_dfe
+     - routed, calibrated routed balance, on tile-9; ECO routing, no sign-off
+     - -73.5 (flow's extraction; -42.2 after the ECO's repair)
+     - -1,632 (flow)
+     - -30.4 (flow, func; +5.0 after the ECO's repair)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - tile-10
+     - erft_tile
+     - GDS after its ECO, statistic budget, whole sign-off run passes
+     - +13.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 4,295.2
+     - 52.0%
 
 Records
 -------

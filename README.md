@@ -14,41 +14,40 @@ monitor in five SRAMs, memory BIST and a test data register.
 
 The routed macro of run top-10 (671.1 x 229.2 um) with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
 
-**Status: not signed off.** Both levels reach GDS. The tile of run tile-8,
-built by `make signoff` in a clean clone, passes its whole sign-off run
-(`SIGNOFF PASS erft_tile: 26 passed`, setup +61.5 ps, hold +6.2 ps), and
-so does run tile-9, tile-8 through the current ECO (setup +61.0 ps, hold
-+6.4 ps, runs/tile-route.rst). The latest top, run top-13, was built by make in that clone from tile-8 and
-top-12's tree, routed in detail with no marker, and signed off in part
-without its ECO (runs/top-route.rst, "Sign-off of top-13 without its ECO").
-That part run passes placement, macros, grid, power, ir, lvs, corners,
-parasitics, routing, constrained and exceptions, and stands open on slack,
-clocks, electrical and sdc (signoff/pending). drc and the checks that do not
-read the layout were not run on top-13; on top-10 they passed, apart from
-drc, which did not finish. The sdc rows are sign-off's own ('tool:',
-below). The RTL was frozen at commit ea7f29c and changed since for two
-design review cases only (doc/specification.rst, "RTL freeze"). Each
-figure below names the run that made it (runs/README.rst).
+**Status: not signed off.** Both levels reach GDS. The tile of run tile-10,
+built by make from synthesis with the tighter statistic budget and the
+fixed scan reorder, passes its whole sign-off run (`SIGNOFF PASS erft_tile:
+26 passed`, setup +13.5 ps at the statistic outputs, hold +6.6 ps,
+runs/tile-route.rst). The last top signed off, in part and without its ECO,
+is run top-13 on tile-8: that run passes placement, macros, grid, power,
+ir, lvs, corners, parasitics, routing, constrained and exceptions, and
+stands open on slack, clocks, electrical and sdc (signoff/pending). drc and
+the checks that do not read the layout were not run on top-13; on top-10
+they passed, apart from drc, which did not finish. The sdc rows are
+sign-off's own ('tool:', below). The RTL was frozen at commit ea7f29c and
+changed since for two design review cases only (doc/specification.rst,
+"RTL freeze"). Each figure below names the run that made it
+(runs/README.rst).
 
-Top-13's open items share one measured cause. The routed balance works on
-global-route parasitics that put the clock 121 ps late at the top's
-register leaves and 56 ps late at the tiles, so after routing the top's
-registers take the clock about 60 ps before the tiles' registers. The
-balance now uses layer RC scaled to the extraction
-(flow/erft_dfe/clock_routed.tcl), and the scan port buffers are kept
-through the tree stage's repair. Neither change has been run on a top yet.
+Run top-14, on tile-9 with the routed balance on calibrated wires, was
+routed in detail with no marker. On the flow's extraction it read setup
+-73.5 ps and hold -16.5 / -30.4 ps at SS / FF (top-13: -100.5, -25.0 and
+-8.4 ps), and its ECO's repair reached -42.2 ps and +5.0 ps before routing
+again. It has no sign-off run. The rest of its setup miss is the tiles'
+statistic outputs, which tile-10 delivers 147 ps earlier at the worst pin,
+and its lost scan port buffers came from the tree stage's scan reorder,
+now fixed (runs/top-route.rst). A top on tile-10 with both fixes, run
+top-15, has been started by `make signoff` in a clean clone and had not
+reached routing when this README was last changed.
 
 `make signoff` takes longer than a working session here: the tile takes
-about 75 minutes, the top about 2 hours 20 minutes to global routing and 1
-hour 40 minutes in detailed routing, and its ECO and sign-off follow. The
-stages are stamped by content, so a second `make signoff` in the same clone
-starts from the first stage whose inputs changed. The ECO on the routed top
-was started on top-10 and top-13 and stopped in its first repair pass each
-time. On the tile, most markers of such a pass came from the clock nets'
-non-default rule, which the ECO now clears (runs/top-route.rst). The
-hand-off views were built from top-10 and tile-7 (`make handoff`,
-runs/final-checks.rst), and the integration notes give the measured figures
-of those runs ("Measured figures").
+about 75 minutes alone, the top about 1 hour 40 minutes to global routing
+and 1 hour 40 minutes to 2 hours 25 minutes in detailed routing, and its
+ECO and sign-off follow. The stages are stamped by content, so a second
+`make signoff` in the same clone starts from the first stage whose inputs
+changed. The hand-off views were built from top-10 and tile-7 (`make
+handoff`, runs/final-checks.rst), and the integration notes give the
+measured figures of those runs ("Measured figures").
 
 ## Targets and measured results
 
@@ -56,10 +55,10 @@ of those runs ("Measured figures").
 |---|---|---|---|
 | Throughput | 48 symbols per cycle (51 GBd) | 48 | bench `workload` |
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
-| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +61.0 ps (sign-off); top -100.5 ps, 90 endpoints, from tile 7 into the adaptation's pair sums (sign-off, func and mbist, no ECO) | tile-9, top-13 |
-| Hold at FF, 8 ps | not negative | tile +6.4 ps (sign-off); top -8.4 ps in func (9 endpoints), -55.2 ps in shift and capture at scan_in[9] (sign-off, no ECO); at SS shift and capture read -105.4 ps there | tile-9, top-13 |
-| Clock within 30 ps of the common mean | every register, each corner | tile 29.4 ps sign-off skew; top fails sign-off's port skew at the output registers (49.7 ps against 47.1 at SS, 5 of 97; passes at TT and FF); clock-pin slew at TT 49.0 ps at most (limit 60); flat timing of the macro: farthest register 146.9 ps from the common mean at SS on top-10, not run on top-13 (open) | tile-7, top-13, top-10 |
-| Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 51.9% routed | tile-7 |
+| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +13.5 ps (sign-off); top -100.5 ps, 90 endpoints, from tile 7 into the adaptation's pair sums (sign-off, func and mbist, no ECO) | tile-10, top-13 |
+| Hold at FF, 8 ps | not negative | tile +6.6 ps (sign-off); top -8.4 ps in func (9 endpoints), -55.2 ps in shift and capture at scan_in[9] (sign-off, no ECO); at SS shift and capture read -105.4 ps there | tile-10, top-13 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 45.0 ps sign-off skew (tile-7: 29.4 ps); top fails sign-off's port skew at the output registers (49.7 ps against 47.1 at SS, 5 of 97; passes at TT and FF); clock-pin slew at TT 49.0 ps at most (limit 60); flat timing of the macro: farthest register 146.9 ps from the common mean at SS on top-10, not run on top-13 (open) | tile-10, top-13, top-10 |
+| Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 52.0% routed | tile-10 |
 | Top utilization | 53% | 53.6% over the core, 15.7% over the strip (final database) | top-10 |
 | Channels | 10 um or less | 7.99 um | top-10 |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top signals on M2-M7 (748 mm of wire, 4.4 mm on M7), M8-M9 power only | tile-6, top-6 |
