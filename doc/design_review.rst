@@ -156,7 +156,10 @@ the design as it stood, and the design was changed only where that failed.
      - fixed in the constraints; on the routed top of run top-13, without
        its ECO, func misses setup by 100.5 ps and hold by 25.0 ps (SS), and
        shift and capture miss hold by up to 105.4 ps at scan_in[9], whose
-       port buffer the tree stage removed (runs/top-route.rst), open
+       port buffer the tree stage's scan reorder removed (since fixed). Run
+       top-14, routed, had no sign-off run; on the flow's extraction it read
+       setup -73.5 ps and hold -30.4 ps at FF before its ECO
+       (runs/top-route.rst), open
    * - S2
      - Idle lanes park the gated clock branches for years while the running
        ones toggle, and bias temperature instability then skews them apart
