@@ -178,10 +178,23 @@ foreach tile $tiles {
 puts [format "Clock routed: %d leaves of core_clk and axi_clk with %d registers (%d leaves with other loads left alone), target %.1f ps" \
   [llength $leaves] $registers $skipped $target]
 
+# The eye monitor's first stage takes its clock 100 ps after the target, its
+# clock gate included. It takes the monitor outputs of every tile, tile 7's
+# from across the strip, and missed setup by up to 68.4 ps at SS in run
+# top-13 (the gate's enable from tile 7's monitor_valid, and stage1_error[4]
+# by 63.0 ps), while the paths that it launches had 593 ps to spare.
+set stage1_gate u_eye_monitor.u_stage1_gate.gate
+set stage1_branch [lsearch -inline -exact -index 0 [clock_gate_branches] $stage1_gate]
+if {$stage1_branch eq "" || ![llength [lindex $stage1_branch 1]]} {
+  utl::error FLW 963 "No registers behind the clock gate $stage1_gate."
+}
+lset stage1_branch 3 -100
+puts "Clock routed: [llength [lindex $stage1_branch 2]] registers behind $stage1_gate, 100 ps after the target"
+
 set ::clock_balance_prefix clock_routed_balance
 set ::clock_balance_target $target
 set ::clock_balance_routed 1
-balance_clock_branches [concat $leaves $srams $tiles] slow BUFx2_ASAP7_75t_L 6
+balance_clock_branches [concat $leaves $srams $tiles [list $stage1_branch]] slow BUFx2_ASAP7_75t_L 6
 
 # Hold and setup at both corners after the change, for the record
 foreach corner [sta::scenes] {
