@@ -82,13 +82,6 @@ proc pin_clock {pin} {
 # buffer to register clock pins alone. Left out, the AXI registers missed
 # setup by up to 154 ps from core_clk once its leaves were delayed (trial on
 # run top-9).
-#
-# The adaptation's pair sums take their clock 30 ps after the target. They
-# launch the total, a carry-save add and a 17-bit carry into the sign in one
-# cycle, which missed setup by 16.4 ps at SS in run top-13. The statistics
-# that they capture now leave the tiles up to 200 ps earlier (the tiles'
-# statistic budget).
-set pair_clock_skew 30
 set leaves {}
 set skipped 0
 foreach net [$block getNets] {
@@ -120,11 +113,7 @@ foreach net [$block getNets] {
     incr skipped
     continue
   }
-  set offset 0
-  if {[string match *u_adapt.pair_clock [$net getName]]} {
-    set offset [expr {-$pair_clock_skew}]
-  }
-  lappend leaves [list [$net getName] [list [[$driver getInst] findITerm A]] $registers $offset]
+  lappend leaves [list [$net getName] [list [[$driver getInst] findITerm A]] $registers 0]
 }
 
 # SRAMs at their clock pins, each behind a buffer of its own
