@@ -167,18 +167,28 @@ foreach tile $tiles {
 puts [format "Clock routed: %d leaves of core_clk and axi_clk with %d registers (%d leaves with other loads left alone), target %.1f ps" \
   [llength $leaves] $registers $skipped $target]
 
-# The eye monitor's first stage takes its clock 100 ps after the target, its
-# clock gate included. It takes the monitor outputs of every tile, tile 7's
-# from across the strip, and missed setup by up to 68.4 ps at SS in run
-# top-13 (the gate's enable from tile 7's monitor_valid, and stage1_error[4]
-# by 63.0 ps), while the paths that it launches had 593 ps to spare.
+# The eye monitor's first stage, its clock gate included, takes its clock
+# 40 ps after the target (useful skew). It takes the monitor outputs of every
+# tile through a select spread along the strip. On run top-14's routed layout
+# (flow's extraction, SS) its registers' late clock arrival was 693.6 ps
+# against the target of 728.8 ps (this balance's estimate: 710.9 ps), their
+# early arrival 613.9 ps, and the stage missed setup by 73.5 ps from
+# u_eye_monitor.tile_select[6] and by 42.6 ps at the gate's enable from tile
+# 7's monitor_valid, while the paths that it launches had 593 ps to spare.
+# The offset is kept small because the specification holds every register
+# within 30 ps of the common mean, which flat timing reads midway between
+# early and late arrival, and this branch's early arrival lies 80 ps before
+# its late one. The estimate read the branch 17 ps late against the
+# extraction, so 40 ps here should move it about 58 ps on the routed layout.
+# flat_timing.sh judges the result. A probe with 100 ps on top-14's tree put
+# the late arrival at 833.0 ps (estimate).
 set stage1_gate u_eye_monitor.u_stage1_gate.gate
 set stage1_branch [lsearch -inline -exact -index 0 [clock_gate_branches] $stage1_gate]
 if {$stage1_branch eq "" || ![llength [lindex $stage1_branch 1]]} {
   utl::error FLW 963 "No registers behind the clock gate $stage1_gate."
 }
-lset stage1_branch 3 -100
-puts "Clock routed: [llength [lindex $stage1_branch 2]] registers behind $stage1_gate, 100 ps after the target"
+lset stage1_branch 3 -40
+puts "Clock routed: [llength [lindex $stage1_branch 2]] registers behind $stage1_gate, 40 ps after the target"
 
 set ::clock_balance_prefix clock_routed_balance
 set ::clock_balance_target $target
