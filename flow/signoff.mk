@@ -19,6 +19,7 @@ SIGNOFF_TOP_JOBS := 8
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	date -u +%FT%TZ > $(SIGNOFF_OUT)/start
+	echo "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')" > $(SIGNOFF_OUT)/commit
 	$(MAKE) tile-eco tile-abstract NUM_CORES=$(SIGNOFF_TILE_CORES)
 	{ signoff run signoff/erft_tile.toml -j $(SIGNOFF_TILE_JOBS) --record --out $(SIGNOFF_OUT)/erft_tile \
 	    > $(SIGNOFF_OUT)/erft_tile.log 2>&1; echo $$? > $(SIGNOFF_OUT)/erft_tile.status; } & \
@@ -44,3 +45,11 @@ signoff:
 	    echo "erft_dfe is open on 'tool:' rows alone"; }
 	@test "$$(cat $(SIGNOFF_OUT)/final_checks.status)" = 0
 	@test "$$(cat $(SIGNOFF_OUT)/handoff.status)" = 0
+
+# The integration notes' table of measured figures, from the build folder that
+# `make signoff` left: make figures RUN=name (the run's name in runs/)
+.PHONY: figures
+figures:
+	@test -n "$(RUN)" || { echo "figures: give RUN=name"; exit 1; }
+	@test -s $(SIGNOFF_OUT)/commit || { echo "figures: no $(SIGNOFF_OUT)/commit, so no make signoff run to read"; exit 1; }
+	python3 scripts/measured_figures.py --run $(RUN) --commit "$$(cat $(SIGNOFF_OUT)/commit)" --out doc/measured_figures.rst

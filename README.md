@@ -106,6 +106,7 @@ and is needed for the tests. Nothing else is installed.
 | `make top-eco` | a slew, setup and hold ECO on the routed top that routes only the nets it changed, finished as the eco variant (converges on the tile; at the top its first routing pass left 4,433 markers on top-10 and 5,886 on top-13, and neither run was seen to end; it now clears the clock nets' non-default rule first, runs/eco.rst) |
 | `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`; the tile's sign-off runs beside the top's flow and the checks beside the top's sign-off, at fixed thread counts; builds the hand-off views; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks and views pass (its stages have run from a clean clone through the tile's sign-off and the top's detailed routing, run top-13, so far) |
 | `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"; run at the top on top-10 and tile-7) |
+| `make figures RUN=name` | the integration notes' table of measured figures (doc/measured_figures.rst) from the build folder that `make signoff` left, by `scripts/measured_figures.py`; it stops on any missing report or figure |
 | `make scan-tile`, `make scan-top` | chain tracing, the hand-off chain file and the staggered shift simulation |
 | `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, staggered shift and capture, memory BIST through the TDR on both final netlists, `scan_en` timing, the test-mode input budgets against the tile's insertion delay, parked-branch aging, flat timing in every mode and corner, idle power, shift IR |
 | `make top-ir` | the top's static IR analysis at floorplan, with estimated tile currents |
