@@ -46,6 +46,15 @@ proc report_slack {label} {
 }
 report_slack before
 
+# The scan port buffers leave their dont_touch here (flow/erft_dfe/cts_post.tcl
+# sets it for the tree stage's setup repair). Hold repair puts its delay
+# cells on the port's own net, and with the buffer dont_touch it stopped run
+# top-16's shift session: "RSZ-3009 insert_buffer failed on drvr_pin
+# 'scan_in[6]'".
+set port_buffers [get_cells -quiet {scan_in_*_port_buffer scan_out_*_port_buffer}]
+puts "$mode: [llength $port_buffers] scan port buffers leave their dont_touch"
+unset_dont_touch $port_buffers
+
 # Hold repair with the HB delay cells
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
