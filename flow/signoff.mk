@@ -8,9 +8,13 @@ SIGNOFF_OUT := $(CURDIR)/build/signoff
 TOP_FINAL_LAYOUT := build/erft_dfe/results/asap7/erft_dfe/eco
 
 # Thread counts are fixed, since the router's result depends on them. The
-# tile is built alone, then its sign-off run shares the machine with the
-# top's flow, and the top's sign-off run with the project's checks.
+# tile is placed and its placement abstract written first. Then the tile's
+# routing, ECO, final abstract and sign-off run go on beside the top's
+# synthesis, floorplan and placement, which need only the tile's pins; the
+# top's clock tree waits for the tile's final abstract. The top's sign-off
+# run shares the machine with the project's checks.
 SIGNOFF_TILE_CORES := 14
+SIGNOFF_PLACE_CORES := 8
 SIGNOFF_TOP_CORES := 14
 SIGNOFF_TILE_JOBS := 3
 SIGNOFF_TOP_JOBS := 8
@@ -18,11 +22,23 @@ SIGNOFF_TOP_JOBS := 8
 .PHONY: signoff
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/*.status
 	date -u +%FT%TZ > $(SIGNOFF_OUT)/start
 	echo "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')" > $(SIGNOFF_OUT)/commit
-	$(MAKE) tile-eco tile-abstract NUM_CORES=$(SIGNOFF_TILE_CORES)
-	{ signoff run signoff/erft_tile.toml -j $(SIGNOFF_TILE_JOBS) --record --out $(SIGNOFF_OUT)/erft_tile \
-	    > $(SIGNOFF_OUT)/erft_tile.log 2>&1; echo $$? > $(SIGNOFF_OUT)/erft_tile.status; } & \
+	$(MAKE) tile-place-abstract NUM_CORES=$(SIGNOFF_TILE_CORES)
+	{ $(MAKE) tile-eco tile-abstract NUM_CORES=$(SIGNOFF_TILE_CORES) > $(SIGNOFF_OUT)/tile_build.log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT)/tile_build.status; date -u +%FT%TZ > $(SIGNOFF_OUT)/tile_built; \
+	    if [ "$$(cat $(SIGNOFF_OUT)/tile_build.status)" = 0 ]; then \
+	      signoff run signoff/erft_tile.toml -j $(SIGNOFF_TILE_JOBS) --record --out $(SIGNOFF_OUT)/erft_tile \
+	        > $(SIGNOFF_OUT)/erft_tile.log 2>&1; echo $$? > $(SIGNOFF_OUT)/erft_tile.status; \
+	    else \
+	      echo "no sign-off run: the tile's build failed, see $(SIGNOFF_OUT)/tile_build.log" > $(SIGNOFF_OUT)/erft_tile.log; \
+	      echo 1 > $(SIGNOFF_OUT)/erft_tile.status; \
+	    fi; } & \
+	  $(MAKE) top-place NUM_CORES=$(SIGNOFF_PLACE_CORES) && date -u +%FT%TZ > $(SIGNOFF_OUT)/top_placed && \
+	  { while [ ! -s $(SIGNOFF_OUT)/tile_build.status ]; do sleep 20; done; \
+	    test "$$(cat $(SIGNOFF_OUT)/tile_build.status)" = 0 || \
+	      { echo "signoff: the tile's build failed, see $(SIGNOFF_OUT)/tile_build.log"; false; }; } && \
 	  $(MAKE) top-eco NUM_CORES=$(SIGNOFF_TOP_CORES); top=$$?; wait; exit $$top
 	date -u +%FT%TZ > $(SIGNOFF_OUT)/built
 	{ scripts/final_checks.sh $(TOP_FINAL_LAYOUT) > $(SIGNOFF_OUT)/final_checks.log 2>&1; \

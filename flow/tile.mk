@@ -42,17 +42,20 @@ TILE_GRT_STAMP := $(call tile_stamp,grt,flow/erft_tile/config.mk)
 TILE_ROUTE_STAMP := $(call tile_stamp,route,flow/erft_tile/config.mk)
 TILE_FINAL_STAMP := $(call tile_stamp,final,flow/erft_tile/config.mk)
 
-# The abstract comes from the final layout, or from placement
-# (TILE_ABSTRACT_FROM=3_place) for a top floorplan ahead of routing.
-# The final layout is the eco variant's, after the slew and hold ECO.
-TILE_ABSTRACT_FROM ?= 6_final
-TILE_ABSTRACT_VARIANT ?= $(if $(filter 6_final,$(TILE_ABSTRACT_FROM)),eco,base)
-TILE_ABSTRACT_STAMP := $(shell echo "$(TILE_ABSTRACT_FROM) $(TILE_ABSTRACT_VARIANT)" | flow/stamp.sh $(TILE_STAMPS)/abstract \
+# Two abstracts. The final one (abstract/) comes from the eco variant's final
+# layout and gives the top its timing from the clock tree on. The placement
+# one (abstract_place/, ideal clocks) is written as soon as the tile is
+# placed: its pins are fixed there and its LEF covers M1 to M6 already, so
+# the top's synthesis, floorplan and placement run on it beside the tile's
+# routing (flow/signoff.mk), and scripts/compare_lef.py holds the two LEFs
+# to the same pins and routing obstructions before the top's clock tree.
+TILE_PLACE_ABSTRACT = $(TILE_BUILD)/abstract_place
+tile_abstract_stamp = $(shell echo "$(1) $(2)" | flow/stamp.sh $(TILE_STAMPS)/$(3) \
   /dev/stdin flow/erft_tile/abstract.tcl constraints/erft_tile/abstract.sdc)
 TILE_ECO_RESULTS = $(TILE_BUILD)/results/asap7/erft_tile/eco
 TILE_ECO_STAMP := $(call tile_stamp,eco,flow/erft_tile/config.mk flow/common/eco.tcl)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-place-abstract tile-clean
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
@@ -63,6 +66,8 @@ tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.gds
 tile-abstract: $(TILE_ABSTRACT)/erft_tile.lef \
   $(foreach corner,slow typical fast,$(TILE_ABSTRACT)/erft_tile_$(corner).lib $(TILE_ABSTRACT)/erft_tile_$(corner).latency)
+tile-place-abstract: $(TILE_PLACE_ABSTRACT)/erft_tile.lef \
+  $(foreach corner,slow typical fast,$(TILE_PLACE_ABSTRACT)/erft_tile_$(corner).lib)
 
 # Synthesis
 $(TILE_RESULTS)/1_synth.odb: $(TILE_SYNTH_STAMP)
@@ -119,16 +124,20 @@ $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/5_route.odb $(TILE_FINAL_ST
 
 $(TILE_ECO_RESULTS)/6_final.odb: $(TILE_ECO_RESULTS)/6_final.gds ;
 
-# Abstract, one session a corner
-$(TILE_ABSTRACT)/erft_tile_%.lib: $(TILE_BUILD)/results/asap7/erft_tile/$(TILE_ABSTRACT_VARIANT)/$(TILE_ABSTRACT_FROM).odb \
-  $(TILE_ABSTRACT_STAMP)
-	mkdir -p $(TILE_ABSTRACT)
-	ABSTRACT_CORNER=$* ABSTRACT_DIR=$(TILE_ABSTRACT) ABSTRACT_FROM=$(TILE_ABSTRACT_FROM) \
-	  $(TILE_ORFS) FLOW_VARIANT=$(TILE_ABSTRACT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/erft_tile/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_$*
+# Abstracts, one session a corner: $(1) folder, $(2) database, $(3) variant,
+# $(4) stamp and log name
+define tile_abstract_rules
+$(1)/erft_tile_%.lib: $(TILE_BUILD)/results/asap7/erft_tile/$(3)/$(2).odb $(call tile_abstract_stamp,$(2),$(3),$(4))
+	mkdir -p $(1)
+	ABSTRACT_CORNER=$$* ABSTRACT_DIR=$(1) ABSTRACT_FROM=$(2) \
+	  $$(TILE_ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/erft_tile/abstract.tcl \
+	  RUN_LOG_NAME_STEM=$(4)_$$*
 
-$(TILE_ABSTRACT)/erft_tile.lef: $(TILE_ABSTRACT)/erft_tile_slow.lib ;
-$(TILE_ABSTRACT)/erft_tile_%.latency: $(TILE_ABSTRACT)/erft_tile_%.lib ;
+$(1)/erft_tile.lef: $(1)/erft_tile_slow.lib ;
+$(1)/erft_tile_%.latency: $(1)/erft_tile_%.lib ;
+endef
+$(eval $(call tile_abstract_rules,$(TILE_ABSTRACT),6_final,eco,abstract))
+$(eval $(call tile_abstract_rules,$(TILE_PLACE_ABSTRACT),3_place,base,abstract_place))
 
 tile-clean:
 	rm -rf $(TILE_BUILD)

@@ -11,12 +11,22 @@ TOP_REPORTS := $(TOP_BUILD)/reports/asap7/erft_dfe/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/erft_dfe/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
 
-# Views of the tile, from its abstract unless given on the command line
+# Views of the tile, from its abstracts unless given on the command line.
+# The LEF and the libraries of synthesis, floorplan and placement come from
+# the placement abstract, since the tile's pins are fixed at its placement;
+# the libraries and the insertion delay from the clock tree on come from the
+# final abstract. scripts/compare_lef.py holds the two LEFs to the same pins
+# and routing obstructions before the tree.
 TILE_ABSTRACT ?= $(CURDIR)/build/erft_tile/abstract
-TILE_LEF ?= $(TILE_ABSTRACT)/erft_tile.lef
+TILE_PLACE_ABSTRACT ?= $(CURDIR)/build/erft_tile/abstract_place
+TILE_LEF ?= $(TILE_PLACE_ABSTRACT)/erft_tile.lef
+TILE_FINAL_LEF ?= $(TILE_ABSTRACT)/erft_tile.lef
 TILE_LIB_SLOW ?= $(TILE_ABSTRACT)/erft_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE_ABSTRACT)/erft_tile_fast.lib
 TILE_LIB_TYPICAL ?= $(TILE_ABSTRACT)/erft_tile_typical.lib
+TILE_PLACE_LIB_SLOW ?= $(TILE_PLACE_ABSTRACT)/erft_tile_slow.lib
+TILE_PLACE_LIB_FAST ?= $(TILE_PLACE_ABSTRACT)/erft_tile_fast.lib
+TILE_PLACE_LIB_TYPICAL ?= $(TILE_PLACE_ABSTRACT)/erft_tile_typical.lib
 TILE_GDS ?= $(CURDIR)/build/erft_tile/results/asap7/erft_tile/eco/6_final.gds
 TOP_VERILOG ?= $(filter-out %/erft_tile.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
 
@@ -24,15 +34,21 @@ TOP_VERILOG ?= $(filter-out %/erft_tile.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)
 # the command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow and own sessions with a given set of tile libraries: $(1) slow,
+# $(2) fast, $(3) typical
+top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
-  TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
+  TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(1) TILE_LIB_FAST=$(2) \
   TILE_GDS=$(TILE_GDS) TILE_LATENCY=$(TILE_ABSTRACT)/erft_tile_slow.latency \
   VERILOG_FILES="$(TOP_VERILOG)" DONT_USE_CELLS="$(TOP_DONT_USE)"
-TOP_OPENROAD = cd $(TOP_BUILD) && TOP_BUILD=$(TOP_BUILD) TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_REPORTS) \
-  PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_LIB_TYPICAL=$(TILE_LIB_TYPICAL) \
-  TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) QT_QPA_PLATFORM=offscreen \
+top_openroad = cd $(TOP_BUILD) && TOP_BUILD=$(TOP_BUILD) TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_REPORTS) \
+  PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_LIB_TYPICAL=$(3) \
+  TILE_LIB_SLOW=$(1) TILE_LIB_FAST=$(2) QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init -threads 8
+TOP_ORFS = $(call top_orfs,$(TILE_LIB_SLOW),$(TILE_LIB_FAST))
+TOP_ORFS_PLACE = $(call top_orfs,$(TILE_PLACE_LIB_SLOW),$(TILE_PLACE_LIB_FAST))
+TOP_OPENROAD = $(call top_openroad,$(TILE_LIB_SLOW),$(TILE_LIB_FAST),$(TILE_LIB_TYPICAL))
+TOP_OPENROAD_PLACE = $(call top_openroad,$(TILE_PLACE_LIB_SLOW),$(TILE_PLACE_LIB_FAST),$(TILE_PLACE_LIB_TYPICAL))
 
 TOP_SCRIPTS := $(CURDIR)/flow/erft_dfe
 TOP_SDC := $(wildcard $(CURDIR)/constraints/erft_dfe/*.sdc)
@@ -48,13 +64,13 @@ TOP_PLACE_INPUTS := $(TOP_CONFIG) $(TOP_SCRIPTS)/ports.tcl $(TOP_SCRIPTS)/place.
 TOP_SYNTH_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/synth $(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/floorplan $(TOP_FLOORPLAN_INPUTS))
 TOP_PLACE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/place $(TOP_PLACE_INPUTS))
-TOP_IR_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/ir $(addprefix $(TOP_SCRIPTS)/,ir.tcl bumps.tcl) $(TILE_LIB_TYPICAL))
+TOP_IR_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/ir $(addprefix $(TOP_SCRIPTS)/,ir.tcl bumps.tcl) $(TILE_PLACE_LIB_TYPICAL))
 TOP_CHECK_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/check $(TOP_SCRIPTS)/check.tcl)
 TOP_TIMING_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/timing $(TOP_SCRIPTS)/timing.tcl $(TOP_SDC))
 TOP_IMAGE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/image $(TOP_SCRIPTS)/image.tcl)
 TOP_CTS_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS)/cts_pre.tcl $(TOP_SCRIPTS)/cts_post.tcl \
   flow/common/cts_pre.tcl flow/common/clock_balance.tcl flow/common/scan_stitch.tcl $(TOP_SCRIPTS)/test_hold.tcl $(TOP_SCRIPTS)/clock_routed.tcl $(TOP_SDC) $(TILE_ABSTRACT)/erft_tile_slow.latency \
-  $(TILE_LIB_SLOW) $(TILE_LIB_FAST))
+  $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_FINAL_LEF) scripts/compare_lef.py)
 # The stage's settings are stamped as text, so that other edits of this file
 # leave it standing.
 TOP_GRT_STAMP = $(shell echo '$(TOP_GRT_SETTINGS)' | flow/stamp.sh $(TOP_STAMPS)/grt /dev/stdin $(TOP_CONFIG) \
@@ -75,34 +91,35 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_STAMP)
-	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) synth
+	$(TOP_ORFS_PLACE) clean_synth
+	$(TOP_ORFS_PLACE) synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_STAMP)
-	$(TOP_ORFS) do-floorplan
+	$(TOP_ORFS_PLACE) do-floorplan
 
 # A report stays only when its check passed
 $(TOP_REPORTS)/ir_floorplan.rpt: $(TOP_RESULTS)/2_floorplan.odb $(TOP_IR_STAMP)
-	$(TOP_OPENROAD) -log $(TOP_LOGS)/2_5_ir.log $(TOP_SCRIPTS)/ir.tcl || { rm -f $@; exit 1; }
+	$(TOP_OPENROAD_PLACE) -log $(TOP_LOGS)/2_5_ir.log $(TOP_SCRIPTS)/ir.tcl || { rm -f $@; exit 1; }
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_STAMP)
-	$(TOP_ORFS) do-place
+	$(TOP_ORFS_PLACE) do-place
 
 # Checks, timing in every mode and the picture of the placed top
 $(TOP_REPORTS)/3_check.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_CHECK_STAMP)
-	$(TOP_OPENROAD) -log $(TOP_LOGS)/3_6_check.log $(TOP_SCRIPTS)/check.tcl || { rm -f $@; exit 1; }
+	$(TOP_OPENROAD_PLACE) -log $(TOP_LOGS)/3_6_check.log $(TOP_SCRIPTS)/check.tcl || { rm -f $@; exit 1; }
 
 $(TOP_REPORTS)/3_timing_%.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_TIMING_STAMP)
-	export TIMING_MODE=$*; $(TOP_OPENROAD) -log $(TOP_LOGS)/3_7_timing_$*.log $(TOP_SCRIPTS)/timing.tcl \
+	export TIMING_MODE=$*; $(TOP_OPENROAD_PLACE) -log $(TOP_LOGS)/3_7_timing_$*.log $(TOP_SCRIPTS)/timing.tcl \
 	  || { rm -f $@; exit 1; }
 
 $(TOP_BUILD)/place.png: $(TOP_RESULTS)/3_place.odb $(TOP_IMAGE_STAMP)
-	$(TOP_OPENROAD) -log $(TOP_LOGS)/3_8_image.log $(TOP_SCRIPTS)/image.tcl
+	$(TOP_OPENROAD_PLACE) -log $(TOP_LOGS)/3_8_image.log $(TOP_SCRIPTS)/image.tcl
 
 # Clock tree, balanced against the tiles' own insertion delay, then repair
 # in func, the balance again on global routes, and hold repair in shift and
 # capture, a session each
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_STAMP)
+	python3 scripts/compare_lef.py $(TILE_LEF) $(TILE_FINAL_LEF)
 	$(TOP_ORFS) do-cts
 	rm -f $(TOP_RESULTS)/4_cts_routed.odb $(TOP_RESULTS)/4_cts_shift.odb $(TOP_RESULTS)/4_cts_capture.odb
 	CLOCK_ROUTED_FROM=4_cts.odb CLOCK_ROUTED_TO=4_cts_routed.odb \

@@ -50,12 +50,14 @@ tile_place_checks() {
 # Tile flow through placement, its early sign-off and floorplan targets;
 # then the top's synthesis and floorplan on the tile's abstract
 flow_checks() {
-    step tile_place make --no-print-directory tile-place tile-abstract TILE_ABSTRACT_FROM=3_place || return 1
+    step tile_place make --no-print-directory tile-place tile-place-abstract || return 1
     tile_place_checks &
+    step lef_fault tests/floorplan/bad_lef.sh
     step tile_early signoff run signoff/erft_tile.toml --early $TILE_RESULTS/3_place.odb --out build/ci/signoff_tile_early
     step tile_floorplan openroad -python -exit scripts/check_floorplan.py erft_tile $TILE_RESULTS/3_place.odb flow/erft_tile/config.mk
     step top_floorplan make --no-print-directory top-floorplan || return 1
-    step top_early signoff run signoff/erft_dfe.toml --early $TOP_RESULTS/1_2_yosys.v --out build/ci/signoff_top_early
+    step top_early signoff run signoff/erft_dfe.toml --early $TOP_RESULTS/1_2_yosys.v \
+        -D abstract=build/erft_tile/abstract_place --out build/ci/signoff_top_early
     step top_targets openroad -python -exit scripts/check_floorplan.py erft_dfe $TOP_RESULTS/2_floorplan.odb flow/erft_dfe/config.mk
     step floorplan_fault tests/floorplan/bad_input.sh
     wait
@@ -76,7 +78,7 @@ for result in "$logs"/*.result; do
     esac
 done
 for expected in function xcheck xcheck_fault tile_place tile_netlist tile_chains tile_shift chains_fault shift_fault \
-    tile_slvt slvt_fault tile_early tile_floorplan floorplan_fault top_floorplan top_early top_targets; do
+    tile_slvt slvt_fault tile_early tile_floorplan floorplan_fault lef_fault top_floorplan top_early top_targets; do
     if [ ! -f "$logs/$expected.result" ]; then
         echo "FAIL $expected (not run, an earlier step failed)"
         failed=$((failed + 1))

@@ -5,10 +5,13 @@ patience = 4
 related_clocks = [["core_clk", "axi_clk"], ["test_clk0", "test_clk1", "test_clk2", "test_clk3"]]
 
 # layout: the flow's variant, or eco after make top-eco (-D layout=...)
+# abstract: the tile's final abstract, or its placement abstract for the
+# early run on the top's netlist (-D abstract=build/erft_tile/abstract_place)
 [vars]
 results = "build/erft_dfe/results/asap7/erft_dfe/base"
 layout = "build/erft_dfe/results/asap7/erft_dfe/base"
 tile = "build/erft_tile"
+abstract = "build/erft_tile/abstract"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -35,9 +38,9 @@ sdc = ["constraints/erft_dfe/mbist.sdc"]
 # Macros
 [[macro]]
 name = "erft_tile"
-lef = "$tile/abstract/erft_tile.lef"
+lef = "$abstract/erft_tile.lef"
 gds = "$tile/results/asap7/erft_tile/eco/6_final.gds"
-lib = { slow = "$tile/abstract/erft_tile_slow.lib", typical = "$tile/abstract/erft_tile_typical.lib", fast = "$tile/abstract/erft_tile_fast.lib" }
+lib = { slow = "$abstract/erft_tile_slow.lib", typical = "$abstract/erft_tile_typical.lib", fast = "$abstract/erft_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
