@@ -55,24 +55,49 @@ set port_buffers [get_cells -quiet {scan_in_*_port_buffer scan_out_*_port_buffer
 puts "$mode: [llength $port_buffers] scan port buffers leave their dont_touch"
 unset_dont_touch $port_buffers
 
-# Hold repair with the HB delay cells
+# Hold repair with the HB delay cells, then the legaliser and the
+# incremental route. The repair reads the routes that stood before it, and
+# the new cells' nets get theirs only in the incremental route: run top-16's
+# shift session read -8.1 / -12.8 ps at SS / FF after its route, against the
+# 20 ps margin that the repair had reached. So the round is repeated once
+# when the routed figure stays under the margin.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -max_buffer_percent 10 -verbose
-global_connect
-
-# The incremental route keeps the first route's overflow, as that route
-# does: without -allow_congestion it stopped run top-14's capture session
-# after the repair (GRT-0116), while the shift session had passed.
-global_route -start_incremental
-set result [catch {detailed_placement} message]
-if {$result != 0} {
-  error "Detailed placement after the $mode hold repair failed: $message"
+proc worst_hold {} {
+  set worst ""
+  foreach corner [sta::scenes] {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
-global_route -end_incremental -allow_congestion
-check_placement -verbose
-estimate_parasitics -global_routing
-report_slack after
+proc hold_round {round} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -max_buffer_percent 10 -verbose
+  global_connect
+
+  # The incremental route keeps the first route's overflow, as that route
+  # does: without -allow_congestion it stopped run top-14's capture session
+  # after the repair (GRT-0116), while the shift session had passed.
+  global_route -start_incremental
+  set result [catch {detailed_placement} message]
+  if {$result != 0} {
+    error "Detailed placement after the $::mode hold repair failed: $message"
+  }
+  global_route -end_incremental -allow_congestion
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_slack "after round $round"
+}
+set round 1
+hold_round $round
+# Within 1 ps of the margin counts as reached
+if {[worst_hold] < $::env(HOLD_SLACK_MARGIN) - 1} {
+  report_checks -path_delay min -group_path_count 5 -format end
+  incr round
+  hold_round $round
+}
 report_checks -path_delay min -group_path_count 5 -digits 1
 
 write_db $results/$::env(TEST_HOLD_TO)
