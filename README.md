@@ -101,7 +101,8 @@ and is needed for the tests. Nothing else is installed.
 | Command | What it does |
 |---|---|
 | `make test` | the checks that CI runs (below); ends with a line "N passed, N failed" |
-| `make tile-eco tile-abstract` | the tile to GDS through its slew and hold ECO, and its abstract for the top (one session a corner) |
+| `make tile-eco tile-abstract` | the tile to GDS through its slew and hold ECO, and its final abstract for the top (one session a corner) |
+| `make tile-place-abstract` | the tile's placement abstract (ideal clocks), on which the top's synthesis, floorplan and placement run; `scripts/compare_lef.py` holds its LEF to the final one's pins and routing obstructions before the top's clock tree (bad-input test `tests/floorplan/bad_lef.sh`) |
 | `make top-final` | the top to GDS on the tile's abstract |
 | `make top-eco` | a slew, setup and hold ECO on the routed top that routes only the nets it changed, finished as the eco variant (converges on the tile; at the top its first routing pass left 4,433 markers on top-10 and 5,886 on top-13, and neither run was seen to end; it now clears the clock nets' non-default rule first, runs/eco.rst) |
 | `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`; the tile's sign-off runs beside the top's flow and the checks beside the top's sign-off, at fixed thread counts; builds the hand-off views; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks and views pass (its stages have run from a clean clone through the tile's sign-off and the top's detailed routing, run top-13, so far) |
@@ -118,10 +119,13 @@ and is needed for the tests. Nothing else is installed.
 
 - `signoff run signoff/erft_dfe.toml --only lock,design,bench,coverage,mutants`
 - `make xcheck` and its deliberate fault (`make xcheck-fault`)
-- the tile's flow through placement and its abstract, then
-  `signoff run signoff/erft_tile.toml --early` on the placed tile
-- the top's synthesis and floorplan on the tile's abstract, then
+- the tile's flow through placement and its placement abstract
+  (`make tile-place tile-place-abstract`), then
+  `signoff run signoff/erft_tile.toml --early` on the placed tile, and the
+  bad-input test of the LEF comparison (`tests/floorplan/bad_lef.sh`, below)
+- the top's synthesis and floorplan on the tile's placement abstract, then
   `signoff run signoff/erft_dfe.toml --early` on the top's synthesized netlist
+  with that abstract (`-D abstract=build/erft_tile/abstract_place`)
 - `scripts/check_floorplan.py` on the placed tile and the top's floorplan
   (utilization, tile shape, channels, pin sides, SRAM orientation and place,
   keep-outs, routing layers, scan flops per chain), and its bad-input test
