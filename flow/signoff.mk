@@ -12,7 +12,8 @@ TOP_FINAL_LAYOUT := build/erft_dfe/results/asap7/erft_dfe/eco
 # routing, ECO, final abstract and sign-off run go on beside the top's
 # synthesis, floorplan and placement, which need only the tile's pins; the
 # top's clock tree waits for the tile's final abstract. The top's sign-off
-# run shares the machine with the project's checks.
+# run shares the machine with the project's checks and the hand-off views,
+# which read only the final databases.
 SIGNOFF_TILE_CORES := 14
 SIGNOFF_PLACE_CORES := 8
 SIGNOFF_TOP_CORES := 14
@@ -43,9 +44,9 @@ signoff:
 	date -u +%FT%TZ > $(SIGNOFF_OUT)/built
 	{ scripts/final_checks.sh $(TOP_FINAL_LAYOUT) > $(SIGNOFF_OUT)/final_checks.log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/final_checks.status; } & \
+	  { $(MAKE) handoff > $(SIGNOFF_OUT)/handoff.log 2>&1; echo $$? > $(SIGNOFF_OUT)/handoff.status; } & \
 	  signoff run signoff/erft_dfe.toml -D layout=$(TOP_FINAL_LAYOUT) -j $(SIGNOFF_TOP_JOBS) --record \
 	    --out $(SIGNOFF_OUT)/erft_dfe > $(SIGNOFF_OUT)/erft_dfe.log 2>&1; echo $$? > $(SIGNOFF_OUT)/erft_dfe.status; wait
-	$(MAKE) handoff > $(SIGNOFF_OUT)/handoff.log 2>&1; echo $$? > $(SIGNOFF_OUT)/handoff.status
 	date -u +%FT%TZ > $(SIGNOFF_OUT)/end
 	@echo "Commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')," \
 	  "from $$(cat $(SIGNOFF_OUT)/start) to $$(cat $(SIGNOFF_OUT)/end)"

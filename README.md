@@ -105,7 +105,7 @@ and is needed for the tests. Nothing else is installed.
 | `make tile-place-abstract` | the tile's placement abstract (ideal clocks), on which the top's synthesis, floorplan and placement run; `scripts/compare_lef.py` holds its LEF to the final one's pins and routing obstructions before the top's clock tree (bad-input test `tests/floorplan/bad_lef.sh`) |
 | `make top-final` | the top to GDS on the tile's abstract |
 | `make top-eco` | a slew, setup and hold ECO on the routed top that routes only the nets it changed, finished as the eco variant (converges on the tile; at the top its first routing pass left 4,433 markers on top-10 and 5,886 on top-13, and neither run was seen to end; it now clears the clock nets' non-default rule first, runs/eco.rst) |
-| `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`; the tile's sign-off runs beside the top's flow and the checks beside the top's sign-off, at fixed thread counts; builds the hand-off views; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks and views pass (its stages have run from a clean clone through the tile's sign-off and the top's detailed routing, run top-13, so far) |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`, at fixed thread counts: the tile is placed and its placement abstract written, then the tile's routing, ECO, final abstract and sign-off run go on beside the top's synthesis, floorplan and placement, and the top's clock tree waits for the tile's final abstract; the project's checks run beside the top's sign-off; builds the hand-off views; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks and views pass |
 | `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"; run at the top on top-10 and tile-7) |
 | `make figures RUN=name` | the integration notes' table of measured figures (doc/measured_figures.rst) from the build folder that `make signoff` left, by `scripts/measured_figures.py`; it stops on any missing report or figure |
 | `make scan-tile`, `make scan-top` | chain tracing, the hand-off chain file and the staggered shift simulation |
