@@ -56,12 +56,6 @@ proc report_slack {label} {
 extract_corners $out/eco_before.spef
 report_slack before
 
-# Cells as they stand
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # Clock nets lose their non-default rule
 # Routed again as it stands, with no cell changed, run tile-8's routed tile
 # showed 223 markers after one pass, every one M1 or M2 spacing between a
@@ -72,67 +66,6 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-
-# Setup, then hold with delay cells, the other cells fixed in place
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-if {$::env(ECO_DESIGN)} {
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-}
-if {$::env(ECO_SETUP)} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-}
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed or moved lose their wires
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set new_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    incr new_cells
-  }
-}
-puts "ECO: $new_cells cells added, [dict size $touched] nets to route again"
-
-global_route -end_incremental
 
 # Detailed routing, one pass at a time. The stock schedule's first three
 # passes each sweep the whole die, since on a routed database they route
@@ -176,85 +109,187 @@ proc stage_log_since {start} {
   return $text
 }
 
-# A repair that changed nothing leaves the route as it was, since a routing
-# pass on the routed top visits the whole die: in run top-10's ECO the first
-# pass took 20 minutes for a fifth of it at 4 threads.
-if {$new_cells == 0 && [dict size $touched] == 0} {
-  puts "ECO: no cell changed, the route stands"
-} else {
-  # The router can stop with DRT-1231 on a pin of a net that the ECO did not
-  # touch, whose old wire then blocks its only access. That net loses its wire
-  # too and the route starts again, a few times at most. DRT-0206 is handled
-  # the same way.
-  set retries 0
-  while 1 {
-    set log_start [stage_log_size]
-    utl::teeStringBegin
-    set failed [catch route_eco message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    # DRT-0206 (run top-10's ECO: "checkConnectivity break, net core_clk")
-    # names a net whose old and new wires did not join: it loses its wire
-    # and the route starts again, as above.
-    # The router prints that line on standard output, not through the
-    # logger, so it is read from this stage's log file.
-    set breaks [regexp -all -inline {checkConnectivity break, net (\S+)} [stage_log_since $log_start]]
-    if {(![llength $pins] && ![llength $breaks]) || [incr retries] > 4} {
-      error "ECO route stopped: $message"
-    }
-    foreach {line name} $breaks {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "ECO route stopped on a break in $name, which names no net"
-      }
-      puts "ECO: $name did not connect, so it is routed again"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ ""} $pin]]
-      }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "ECO route stopped at $pin, which names no connected pin"
-      }
-      set net [$iterm getNet]
-      puts "ECO: $pin has no access point, so [$net getName] is routed again"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+proc worst_slack_ps {kind} {
+  set worst ""
+  foreach corner [sta::scenes] {
+    set slack [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $kind]}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
   }
-  puts "ECO: routed after $retries restarts"
-  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-  if {![file exists $drc_report]} {
-    error "ECO route wrote no $drc_report"
-  }
-  set report [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  if {$markers > 0} {
-    error "ECO route left $markers violations, see $drc_report"
-  }
-  if {![design_is_routed]} {
-    error "ECO left unrouted nets"
-  }
+  return $worst
 }
 
-# Fill and supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# One round: repair on the parasitics that stand, legalise the new and
+# resized cells, route again the nets that they touch, fill, and extract.
+# The repair reads no parasitics for the nets that it changes
+# (EST-0027), so a round's own estimate is not its result: run top-17's
+# repair reached +0.7 ps of setup at SS on its estimate and -35.0 ps after
+# its route, on a path whose new slew buffer drove a fanout-12 buffer. A
+# further round repairs on the extraction of the routed round, and runs while
+# setup (where ECO_SETUP is set) or hold misses after the route, up to
+# ECO_ROUNDS rounds (1 unless set).
+proc eco_round {round} {
+  global block
+  # Cells as they stand
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 
-extract_corners $out/eco_after.spef
+  # Setup, then hold with delay cells, the other cells fixed in place
+  remove_fillers
+  if {$round == 1} {
+    uplevel #0 [list source $::env(FASTROUTE_TCL)]
+  }
+  global_route -start_incremental
+  if {$::env(ECO_DESIGN)} {
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+  }
+  if {$::env(ECO_SETUP)} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  }
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins changed or moved lose their wires
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr new_cells
+    }
+  }
+  puts "ECO round $round: $new_cells cells added, [dict size $touched] nets to route again"
+
+  global_route -end_incremental
+
+  # A repair that changed nothing leaves the route as it was, since a routing
+  # pass on the routed top visits the whole die: in run top-10's ECO the first
+  # pass took 20 minutes for a fifth of it at 4 threads.
+  if {$new_cells == 0 && [dict size $touched] == 0} {
+    puts "ECO round $round: no cell changed, the route stands"
+  } else {
+    # The router can stop with DRT-1231 on a pin of a net that the ECO did not
+    # touch, whose old wire then blocks its only access. That net loses its wire
+    # too and the route starts again, a few times at most. DRT-0206 is handled
+    # the same way.
+    set retries 0
+    while 1 {
+      set log_start [stage_log_size]
+      utl::teeStringBegin
+      set failed [catch route_eco message]
+      set route_log [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+      # DRT-0206 (run top-10's ECO: "checkConnectivity break, net core_clk")
+      # names a net whose old and new wires did not join: it loses its wire
+      # and the route starts again, as above.
+      # The router prints that line on standard output, not through the
+      # logger, so it is read from this stage's log file.
+      set breaks [regexp -all -inline {checkConnectivity break, net (\S+)} [stage_log_since $log_start]]
+      if {(![llength $pins] && ![llength $breaks]) || [incr retries] > 4} {
+        error "ECO route stopped: $message"
+      }
+      foreach {line name} $breaks {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "ECO route stopped on a break in $name, which names no net"
+        }
+        puts "ECO: $name did not connect, so it is routed again"
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+          set iterm [$block findITerm [string map {\\ ""} $pin]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "ECO route stopped at $pin, which names no connected pin"
+        }
+        set net [$iterm getNet]
+        puts "ECO: $pin has no access point, so [$net getName] is routed again"
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    puts "ECO round $round: routed after $retries restarts"
+    set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+    if {![file exists $drc_report]} {
+      error "ECO route wrote no $drc_report"
+    }
+    set report [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    if {$markers > 0} {
+      error "ECO route left $markers violations, see $drc_report"
+    }
+    if {![design_is_routed]} {
+      error "ECO left unrouted nets"
+    }
+  }
+
+  # Fill and supplies again
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  extract_corners $::out/eco_round$round.spef
+  report_slack "after round $round"
+}
+
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set round 1
+eco_round $round
+while {$round < $rounds && (($::env(ECO_SETUP) && [worst_slack_ps max] < 0) || [worst_slack_ps min] < 0)} {
+  incr round
+  eco_round $round
+}
+file copy -force $out/eco_round$round.spef $out/eco_after.spef
 report_slack after
 
 write_db $out/5_route.odb
