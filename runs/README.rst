@@ -316,6 +316,28 @@ taps included.
      - 0
      - 4,295.2
      - 52.0%
+   * - tile-11
+     - erft_tile
+     - GDS after its ECO, ``make signoff`` on a new machine; tile-10's
+       figures again, whole sign-off run passes
+     - +13.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 4,295.2
+     - 52.0%
+   * - top-17
+     - erft_dfe
+     - GDS after its ECO, ``make signoff`` (top placed beside the tile),
+       whole sign-off run open on slack, clocks, electrical and sdc
+     - -35.0
+     - -448.3
+     - -3.4 (func), -80.5 (shift, SS)
+     - 0
+     - 0
+     - 5,634.7
+     - 53.6%
 
 Records
 -------

@@ -14,40 +14,31 @@ monitor in five SRAMs, memory BIST and a test data register.
 
 The routed macro of run top-10 (671.1 x 229.2 um) with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
 
-**Status: not signed off.** Both levels reach GDS. The tile of run tile-10,
-built by make from synthesis with the tighter statistic budget and the
-fixed scan reorder, passes its whole sign-off run (`SIGNOFF PASS erft_tile:
-26 passed`, setup +13.5 ps at the statistic outputs, hold +6.6 ps,
-runs/tile-route.rst). The last top signed off, in part and without its ECO,
-is run top-13 on tile-8: that run passes placement, macros, grid, power,
-ir, lvs, corners, parasitics, routing, constrained and exceptions, and
-stands open on slack, clocks, electrical and sdc (signoff/pending). drc and
-the checks that do not read the layout were not run on top-13; on top-10
-they passed, apart from drc, which did not finish. The sdc rows are
-sign-off's own ('tool:', below). The RTL was frozen at commit ea7f29c and
-changed since for two design review cases only (doc/specification.rst,
-"RTL freeze"). Each figure below names the run that made it
-(runs/README.rst).
+**Status: not signed off.** Run top-17 is the first `make signoff` that ran
+to its end: both levels from their sources to GDS with their ECOs, a whole
+sign-off run of each, the project's checks and the hand-off views, on a new
+machine (runs/top-route.rst, "Run top-17"). Its stages took the tile 29
+minutes, the top 2 hours 23 minutes from synthesis to the end of its ECO
+(the front end beside the tile), and the top's sign-off run 54 minutes.
+Its verdicts:
 
-Run top-14, on tile-9 with the routed balance on calibrated wires, was
-routed in detail with no marker. On the flow's extraction it read setup
--73.5 ps and hold -16.5 / -30.4 ps at SS / FF (top-13: -100.5, -25.0 and
--8.4 ps), and its ECO's repair reached -42.2 ps and +5.0 ps before routing
-again. It has no sign-off run. The rest of its setup miss is the tiles'
-statistic outputs, which tile-10 delivers 147 ps earlier at the worst pin,
-and its lost scan port buffers came from the tree stage's scan reorder,
-now fixed (runs/top-route.rst). A top on tile-10 with both fixes, run
-top-15, has been started by `make signoff` in a clean clone and had not
-reached routing when this README was last changed.
+    SIGNOFF PASS erft_tile: 26 passed
+    SIGNOFF OPEN erft_dfe (not signed off): 24 passed; open: slack, clocks, electrical, sdc
 
-`make signoff` takes longer than a working session here: the tile takes
-about 75 minutes alone, the top about 1 hour 40 minutes to global routing
-and 1 hour 40 minutes to 2 hours 25 minutes in detailed routing, and its
-ECO and sign-off follow. The stages are stamped by content, so a second
-`make signoff` in the same clone starts from the first stage whose inputs
-changed. The hand-off views were built from top-10 and tile-7 (`make
-handoff`, runs/final-checks.rst), and the integration notes give the
-measured figures of those runs ("Measured figures").
+The top passes routing, drc, lvs, grid, ir, power, macros, placement,
+crossings, gatesim, equiv, mutants and the rest, and stands open on setup
+(-35.0 ps at SS, 22 endpoints), hold (-3.4 ps at FF in func, -80.5 ps at SS
+in shift and capture), port-register skew (89.4 ps against 47.1), one data
+pin at 323.5 ps against 320, and sign-off's own sdc rows ('tool:', below).
+scripts/final_checks.sh fails flat timing in every mode and the top's clock
+aging (signoff/pending). The run is not a release: it was started at commit
+2829ef5 and resumed in the same clone at commits 4a6b3e3 and 9ea3836 after
+two fixes (the tile abstract's obstructions, the top ECO's cell list), with
+every stage whose inputs had not changed standing; the commits after
+9ea3836 (the ECO's rounds, the hand-off beside sign-off) have not run
+through a routed top. The RTL was frozen at commit ea7f29c and changed
+since for two design review cases only (doc/specification.rst, "RTL
+freeze"). Each figure below names the run that made it (runs/README.rst).
 
 ## Targets and measured results
 
@@ -55,17 +46,17 @@ measured figures of those runs ("Measured figures").
 |---|---|---|---|
 | Throughput | 48 symbols per cycle (51 GBd) | 48 | bench `workload` |
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
-| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +13.5 ps (sign-off); top -100.5 ps, 90 endpoints, from tile 7 into the adaptation's pair sums (sign-off, func and mbist, no ECO) | tile-10, top-13 |
-| Hold at FF, 8 ps | not negative | tile +6.6 ps (sign-off); top -8.4 ps in func (9 endpoints), -55.2 ps in shift and capture at scan_in[9] (sign-off, no ECO); at SS shift and capture read -105.4 ps there | tile-10, top-13 |
-| Clock within 30 ps of the common mean | every register, each corner | tile 45.0 ps sign-off skew (tile-7: 29.4 ps); top fails sign-off's port skew at the output registers (49.7 ps against 47.1 at SS, 5 of 97; passes at TT and FF); clock-pin slew at TT 49.0 ps at most (limit 60); flat timing of the macro: farthest register 146.9 ps from the common mean at SS on top-10, not run on top-13 (open) | tile-10, top-13, top-10 |
+| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +13.5 ps (sign-off); top -35.0 ps, 22 endpoints, tile 0's `symbol_valid_out` to the output registers (sign-off, func and mbist, after the ECO) | tile-11, top-17 |
+| Hold at FF, 8 ps | not negative | tile +6.6 ps (sign-off); top -3.4 ps in func (1 endpoint), -44.8 ps in shift and capture (sign-off); at SS shift and capture read -80.5 ps (AXI registers into the TDR) | tile-11, top-17 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 45.0 ps sign-off skew; top fails sign-off's port skew at the output registers (89.4 / 70.9 / 59.5 ps at SS / TT / FF against 47.1, 17 of 97 at SS); clock-pin slew at TT 52.0 ps at most (limit 60); flat timing of the macro at SS: 4,476 of 33,400 core_clk registers beyond 30 ps, farthest a spare flop at 115.7 ps (open) | tile-11, top-17 |
 | Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 52.0% routed | tile-10 |
-| Top utilization | 53% | 53.6% over the core, 15.7% over the strip (final database) | top-10 |
-| Channels | 10 um or less | 7.99 um | top-10 |
+| Top utilization | 53% | 53.6% over the core, 15.8% over the strip (final database) | top-17 |
+| Channels | 10 um or less | 7.99 um | top-17 |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top signals on M2-M7 (748 mm of wire, 4.4 mm on M7), M8-M9 power only | tile-6, top-6 |
-| SLVT share | 35% or less | 0.80% of the macro's 305,793 cells | top-10 |
-| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | func: tile 0.21% and top 0.45% VDD, 0.56% VSS at the workload (sign-off; top-13: 0.37% and 0.53%), 0.96% on the worse rail at 1.25 times it; shift: 0.48% VDD, 0.47% VSS, top grid and tile together (scripts/shift_ir.py) | tile-7, top-10 |
+| SLVT share | 35% or less | 0.64% of the macro's 306,772 cells | top-17 |
+| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | func: tile 0.20% and top 0.39% VDD, 0.49% VSS at the workload (sign-off), at 1.25 times it 0.61% on the top's worse rail and 0.25% in the tile, 0.87% in all; shift (scripts/shift_ir.py): 0.48% VDD, 0.47% VSS, top grid and tile together, on top-10 | tile-11, top-17, top-10 |
 | Idle power | 15% of full load or less | 5.85% held samples, 7.05% with noise, on the final netlists | top-10, tile-7 |
-| Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-10 |
+| Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-17 |
 | Line and branch coverage | 90% | top 100% / 100% | sign-off `coverage` |
 
 Open work is listed in signoff/pending. Checks that this README claims were run
