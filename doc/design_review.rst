@@ -153,13 +153,12 @@ the design as it stood, and the design was changed only where that failed.
        allowance: the review's example (core reset register to the AXI state
        register) had +8.4 ps of hold and -31.6 ps with 40 ps of skew, and
        the allowance cost 148 hold buffers. Sign-off ``slack`` on the top.
-     - fixed in the constraints; on the routed top of run top-13, without
-       its ECO, func misses setup by 100.5 ps and hold by 25.0 ps (SS), and
-       shift and capture miss hold by up to 105.4 ps at scan_in[9], whose
-       port buffer the tree stage's scan reorder removed (since fixed). Run
-       top-14, routed, had no sign-off run; on the flow's extraction it read
-       setup -73.5 ps and hold -30.4 ps at FF before its ECO
-       (runs/top-route.rst), open
+     - fixed in the constraints; on the routed top of run top-17 (``make
+       signoff``, after its ECO) sign-off's func setup misses by 35.0 ps at
+       SS (22 endpoints, tile 0's ``symbol_valid_out`` to the output
+       registers) and func hold by 3.4 ps at FF on one endpoint from the
+       AXI step registers into the adaptation; shift and capture miss hold
+       by up to 80.5 ps at SS (runs/top-route.rst, "Run top-17"), open
    * - S2
      - Idle lanes park the gated clock branches for years while the running
        ones toggle, and bias temperature instability then skews them apart
@@ -170,13 +169,13 @@ the design as it stood, and the design was changed only where that failed.
      - ``scripts/clock_aging.py`` with ``tests/timing/bad_aging.sh``. The
        review's example path is not one: the tile's incoming state register
        is on the running branch.
-     - passes on the routed tile (10 of 10; running to parked hold +15.5 ps
-       aged against +20.7 ps fresh at FF, run tile-6, before its ECO). On the
-       final top of run top-10 (without its ECO) it fails 4 of 10: three are
-       sign-off's misses, there fresh too (running to parked setup -46.3 ps
-       at SS, parked to running hold -35.3 ps at SS and -28.7 ps at FF), and
-       one is aging's own, running to parked hold at SS going from +13.2 ps
-       fresh to -0.4 ps aged (``u_word_prefix.prefix_map[214]`` SI), open
+     - passes on the routed tile (10 of 10, run tile-11 in ``make
+       signoff``). On the final top of run top-17 it fails 3 of 10: one is
+       sign-off's setup miss, there fresh too (running to parked -35.0 ps
+       at SS), and two are aging's own, running to parked hold going from
+       +13.1 ps fresh to -4.2 ps aged at SS (``u_word_prefix.prefix_map[222]``
+       SI) and from +4.4 to -8.0 ps at FF (``u_state_loop.tile_state[14]``
+       SI), open
    * - S3
      - Samples that change while ``ffe_valid`` is low (noise on an unused
        lane) reach the slicers through the ungated input register, so every

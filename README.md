@@ -12,7 +12,7 @@ monitor in five SRAMs, memory BIST and a test data register.
 
 ![Routed macro](runs/img/top-route.png)
 
-The routed macro of run top-10 (671.1 x 229.2 um) with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
+The routed macro of run top-17 after its ECO (671.1 x 229.2 um) with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
 
 **Status: not signed off.** Run top-17 is the first `make signoff` that ran
 to its end: both levels from their sources to GDS with their ECOs, a whole
