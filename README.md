@@ -54,8 +54,8 @@ freeze"). Each figure below names the run that made it (runs/README.rst).
 | Channels | 10 um or less | 7.99 um | top-17 |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top signals on M2-M7 (748 mm of wire, 4.4 mm on M7), M8-M9 power only | tile-6, top-6 |
 | SLVT share | 35% or less | 0.64% of the macro's 306,772 cells | top-17 |
-| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | func: tile 0.20% and top 0.39% VDD, 0.49% VSS at the workload (sign-off), at 1.25 times it 0.61% on the top's worse rail and 0.25% in the tile, 0.87% in all; shift (scripts/shift_ir.py): 0.48% VDD, 0.47% VSS, top grid and tile together, on top-10 | tile-11, top-17, top-10 |
-| Idle power | 15% of full load or less | 5.85% held samples, 7.05% with noise, on the final netlists | top-10, tile-7 |
+| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | func: tile 0.20% VDD and 0.17% VSS, top 0.39% VDD and 0.49% VSS at the workload (sign-off), 0.82% on the worse rail (VSS) for both together at 1.25 times it; shift (scripts/shift_ir.py): 0.48% VDD, 0.47% VSS, top grid and tile together | tile-11, top-17 |
+| Idle power | 15% of full load or less | 5.73% held samples, 6.91% with noise, on the final netlists | top-17, tile-11 |
 | Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-17 |
 | Line and branch coverage | 90% | top 100% / 100% | sign-off `coverage` |
 
