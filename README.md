@@ -95,9 +95,9 @@ and is needed for the tests. Nothing else is installed.
 | `make tile-eco tile-abstract` | the tile to GDS through its slew and hold ECO, and its final abstract for the top (one session a corner) |
 | `make tile-place-abstract` | the tile's placement abstract (ideal clocks), on which the top's synthesis, floorplan and placement run; `scripts/compare_lef.py` holds its LEF to the final one's pins and routing obstructions before the top's clock tree (bad-input test `tests/floorplan/bad_lef.sh`) |
 | `make top-final` | the top to GDS on the tile's abstract |
-| `make top-eco` | a slew, setup and hold ECO on the routed top that routes only the nets it changed, finished as the eco variant (converges on the tile; at the top its first routing pass left 4,433 markers on top-10 and 5,886 on top-13, and neither run was seen to end; it now clears the clock nets' non-default rule first, runs/eco.rst) |
+| `make top-eco` | a slew, setup and hold ECO on the routed top that routes only the nets it changed, finished as the eco variant; the clock nets lose their non-default rule first and the platform's dont_use list holds; its route converged at the top in run top-17 (2,454, 1,079, 7, 1, 1 and 0 markers after its six passes, no restart); further rounds on the extraction of its own route can be asked for with ECO_ROUNDS, which has not been run at the top (runs/eco.rst, runs/top-route.rst) |
 | `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`, at fixed thread counts: the tile is placed and its placement abstract written, then the tile's routing, ECO, final abstract and sign-off run go on beside the top's synthesis, floorplan and placement, and the top's clock tree waits for the tile's final abstract; the project's checks run beside the top's sign-off; builds the hand-off views; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks and views pass |
-| `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"; run at the top on top-10 and tile-7) |
+| `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"); built by `make signoff` in run top-17 on top-17 and tile-11, exit status 0 |
 | `make figures RUN=name` | the integration notes' table of measured figures (doc/measured_figures.rst) from the build folder that `make signoff` left, by `scripts/measured_figures.py`; it stops on any missing report or figure |
 | `make scan-tile`, `make scan-top` | chain tracing, the hand-off chain file and the staggered shift simulation |
 | `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, staggered shift and capture, memory BIST through the TDR on both final netlists, `scan_en` timing, the test-mode input budgets against the tile's insertion delay, parked-branch aging, flat timing in every mode and corner, idle power, shift IR |
