@@ -141,3 +141,19 @@ the LEF's spacing ("nets with a non-default rule were held to the LEF's
 spacing" in its note), and passed on the same layouts. The ECO now clears
 the rule on every net before it repairs and routes (flow/common/eco.tcl).
 Whether that also removes most of the top's markers has not been run yet.
+
+The ECO at the top (run top-17)
+-------------------------------
+
+With the clock rule cleared, the top's ECO route converged for the first
+time in run top-17 (runs/top-route.rst, "Run top-17"): 167 cells added and
+378 nets routed again left 2,396, 1,110, 6 and 0 markers in the first try,
+and 171 cells with the same 378 nets left 2,454, 1,079, 7, 1, 1 and 0 in
+the second, each with no restart, in 30 and 42 minutes at 14 threads. The
+first try's repairs had no dont_use list and buffered 41 long nets with
+HB1xp67 delay cells, which cost 191 ps of setup; the top's ECO now sets the
+list. The second try's repair read +0.7 ps of setup on its own estimate
+and -35.0 ps after its route, so the ECO can now run further rounds on the
+extraction of its own route (ECO_ROUNDS, flow/common/eco.tcl). With one
+round the tile's ECO wrote the same DEF as before the change; a second
+round has not been run at either level.
