@@ -165,19 +165,44 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL_STAMP)
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds ;
 
 # Timing ECO on the routed database, finished and streamed out as the eco
-# variant. The flow's run target pipes its log through tee, so the rule
+# variant. The flow's run target pipes its log through tee, so each rule
 # checks for the database itself.
+#
+# Three sessions. The test modes come first, a session each: the flow's
+# constraints time func alone, so after the tree's test-mode repairs on
+# global routes nothing read shift or capture on the routed layout, and run
+# top-17's sign-off missed hold there by up to 80.5 ps at SS (scan links and
+# scan-in ports, on their SI pins, which capture times too) and 44.8 ps at FF.
+# Their margin, 20 ps, covers the aged clock: on run top-17's final top the
+# aging check read hold on two SI pins 17.3 ps and 12.4 ps worse aged than
+# fresh. func comes last, so that its repair of setup, slew and hold reads
+# the test sessions' delay cells, in two rounds: run top-17's single round
+# met setup on its own estimate (+0.7 ps at SS) and read -35.0 ps on the
+# extraction of its route, the figure that sign-off then gave, on a slew
+# buffer whose new wire it had not seen.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/erft_dfe/eco
 TOP_ECO_HOLD_MARGIN ?= 5
-TOP_ECO_STAMP := $(shell echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_UNTIMED_SETTINGS)" | flow/stamp.sh $(TOP_STAMPS)/eco /dev/stdin \
-  flow/common/eco.tcl $(addprefix $(TOP_SCRIPTS)/,eco.tcl untimed_nets.tcl))
+TOP_ECO_TEST_HOLD_MARGIN ?= 20
+TOP_ECO_ROUNDS ?= 2
+TOP_ECO_STAMP := $(shell echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TEST_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_UNTIMED_SETTINGS)" | \
+  flow/stamp.sh $(TOP_STAMPS)/eco /dev/stdin flow/common/eco.tcl $(addprefix $(TOP_SCRIPTS)/,eco.tcl untimed_nets.tcl) \
+  constraints/erft_dfe/shift.sdc constraints/erft_dfe/capture.sdc)
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_STAMP)
-	rm -f $@
-	ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=1 ECO_SETUP=1 \
+	rm -f $@ $(TOP_ECO_RESULTS)/5_route_capture.odb $(TOP_ECO_RESULTS)/5_route_shift.odb
+	ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_TEST_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=0 \
+	  ECO_FROM=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/erft_dfe/capture.sdc ECO_TO=5_route_capture \
+	  $(TOP_ORFS) $(TOP_UNTIMED_SETTINGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_capture
+	test -f $(TOP_ECO_RESULTS)/5_route_capture.odb
+	ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_TEST_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=0 \
+	  ECO_FROM=$(TOP_ECO_RESULTS)/5_route_capture.odb ECO_SDC=$(CURDIR)/constraints/erft_dfe/shift.sdc ECO_TO=5_route_shift \
+	  $(TOP_ORFS) $(TOP_UNTIMED_SETTINGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
+	test -f $(TOP_ECO_RESULTS)/5_route_shift.odb
+	ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=1 ECO_SETUP=1 ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+	  ECO_FROM=$(TOP_ECO_RESULTS)/5_route_shift.odb ECO_SDC=$(TOP_RESULTS)/5_route.sdc \
 	  $(TOP_ORFS) $(TOP_UNTIMED_SETTINGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 

@@ -5,9 +5,26 @@
 # and resized cells move, and only the nets whose pins changed or moved are
 # routed again. The result is a database of the eco variant, which the flow
 # then finishes and streams out as usual.
+#
+# A session can instead start from a routed database of an earlier session
+# (ECO_FROM) with the constraints of one mode (ECO_SDC), and write its result
+# under another name (ECO_TO, 5_route unless set): a level whose test modes
+# time paths that the flow's constraints leave out repairs hold in each of
+# them, a session a mode, since one constraints file read over another adds to
+# it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+if {[info exists ::env(ECO_FROM)]} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db {*}[hier_options] $::env(ECO_FROM)
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  load_design 5_route.odb 5_route.sdc
+}
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_route"}]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set out $::env(ECO_RESULTS)
@@ -292,5 +309,5 @@ while {$round < $rounds && (($::env(ECO_SETUP) && [worst_slack_ps max] < 0) || [
 file copy -force $out/eco_round$round.spef $out/eco_after.spef
 report_slack after
 
-write_db $out/5_route.odb
-write_sdc -no_timestamp $out/5_route.sdc
+write_db $out/$eco_to.odb
+write_sdc -no_timestamp $out/$eco_to.sdc
