@@ -168,22 +168,24 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds ;
 # variant. The flow's run target pipes its log through tee, so each rule
 # checks for the database itself.
 #
-# Three sessions, each a target of its own. func comes first, in two rounds:
+# Four sessions, each a target of its own. func comes first, in two rounds:
 # run top-17's single round met setup on its own estimate (+0.7 ps at SS)
 # and read -35.0 ps on the extraction of its route, the figure that sign-off
-# then gave, on a slew buffer whose new wire it had not seen. Then capture
-# and shift, a session each: the flow's constraints time func alone, so after
-# the tree's test-mode repairs on global routes nothing read the test modes
-# on the routed layout, and run top-17's sign-off missed hold there by up to
-# 80.5 ps at SS (scan links and scan-in ports, on SI pins, which capture
-# times too) and 44.8 ps at FF. The test modes come last because the func
-# session changes their paths: its slew repair halved the clock-to-output of
-# u_axi_regs.step_h[0] (68.7 to 34.9 ps at FF), which took capture hold into
-# u_adapt.step_h_core[0] from -16.4 ps before top-17's ECO to -44.8 ps after
-# it. Their delay cells cost func little: on run top-17's final top the
-# capture misses' endpoints had at least 273 ps of func setup at SS. Their
-# margin, 20 ps, covers the aged clock: the aging check on that top read hold
-# on two SI pins 17.3 and 12.4 ps worse aged than fresh.
+# then gave, on a slew buffer whose new wire it had not seen. Then the
+# output registers' clock (flow/erft_dfe/port_clock.tcl, one func round),
+# since sign-off's port-register skew read 89.4 ps against 47.1 on top-17.
+# Then capture and shift, a session each: the flow's constraints time func
+# alone, so after the tree's test-mode repairs on global routes nothing read
+# the test modes on the routed layout, and run top-17's sign-off missed hold
+# there by up to 80.5 ps at SS (scan links and scan-in ports, on SI pins,
+# which capture times too) and 44.8 ps at FF. The test modes come last
+# because the func sessions change their paths: the slew repair halved
+# u_axi_regs.step_h[0]'s clock-to-output at FF (68.7 to 34.9 ps), which took
+# capture hold into u_adapt.step_h_core[0] from -16.4 ps before top-17's ECO
+# to -44.8 ps after it. Their delay cells cost func little: on top-17's final
+# top the capture misses' endpoints had at least 273 ps of func setup at SS.
+# Their margin, 20 ps, covers the aged clock: the aging check on that top
+# read hold on two SI pins 17.3 and 12.4 ps worse aged than fresh.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/erft_dfe/eco
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_TEST_HOLD_MARGIN ?= 20
@@ -192,6 +194,14 @@ TOP_ECO_STAMP := $(shell echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_UN
   flow/stamp.sh $(TOP_STAMPS)/eco /dev/stdin flow/common/eco.tcl $(addprefix $(TOP_SCRIPTS)/,eco.tcl untimed_nets.tcl))
 TOP_ECO_TEST_STAMP := $(shell echo "$(TOP_ECO_TEST_HOLD_MARGIN)" | flow/stamp.sh $(TOP_STAMPS)/eco_test /dev/stdin \
   flow/common/eco.tcl $(TOP_SCRIPTS)/eco.tcl constraints/erft_dfe/shift.sdc constraints/erft_dfe/capture.sdc)
+# The port registers' clock (flow/erft_dfe/port_clock.tcl): the output
+# registers of core_clk, the specification's 5% of the period from their mean
+# less a guard of 15 ps, and 10 ps of setup kept at each register whose leaf
+# loses a delay cell.
+TOP_PORT_CLOCK_SETTINGS := ECO_PORT_BALANCE="fec_symbol* fec_valid" ECO_PORT_SKEW_LIMIT=47.06 ECO_PORT_SKEW_GUARD=15 \
+  ECO_PORT_SETUP_MARGIN=10
+TOP_ECO_CLOCK_STAMP := $(shell echo '$(TOP_ECO_HOLD_MARGIN) $(TOP_PORT_CLOCK_SETTINGS)' | flow/stamp.sh $(TOP_STAMPS)/eco_clock /dev/stdin \
+  flow/common/eco.tcl $(addprefix $(TOP_SCRIPTS)/,eco.tcl eco_clock.tcl port_clock.tcl untimed_nets.tcl))
 TOP_ECO = ECO_RESULTS=$(TOP_ECO_RESULTS) $(TOP_ORFS) $(TOP_UNTIMED_SETTINGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl
 
 .PHONY: top-eco
@@ -203,11 +213,19 @@ $(TOP_ECO_RESULTS)/5_route_func.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_STAMP)
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
-$(TOP_ECO_RESULTS)/5_route_capture.odb: $(TOP_ECO_RESULTS)/5_route_func.odb $(TOP_ECO_TEST_STAMP)
+$(TOP_ECO_RESULTS)/5_route_clock.odb: $(TOP_ECO_RESULTS)/5_route_func.odb $(TOP_ECO_CLOCK_STAMP)
+	rm -f $@
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=1 ECO_ROUNDS=1 ECO_FROM=$< \
+	  ECO_SDC=$(TOP_ECO_RESULTS)/5_route_func.sdc ECO_TO=5_route_clock $(TOP_PORT_CLOCK_SETTINGS) \
+	  ECO_RESULTS=$(TOP_ECO_RESULTS) $(TOP_ORFS) $(TOP_UNTIMED_SETTINGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_clock.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_clock
+	test -f $@
+
+$(TOP_ECO_RESULTS)/5_route_capture.odb: $(TOP_ECO_RESULTS)/5_route_clock.odb $(TOP_ECO_TEST_STAMP)
 	rm -f $@
 	ECO_HOLD_MARGIN=$(TOP_ECO_TEST_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=0 ECO_FROM=$< \
 	  ECO_SDC=$(CURDIR)/constraints/erft_dfe/capture.sdc ECO_TO=5_route_capture \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_5_eco_capture
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_6_eco_capture
 	test -f $@
 
 # The last session writes the eco variant's routed database, with the flow's
@@ -216,7 +234,7 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_route_capture.odb $(TOP_ECO
 	rm -f $@ $(TOP_ECO_RESULTS)/5_route_shift.odb
 	ECO_HOLD_MARGIN=$(TOP_ECO_TEST_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=0 ECO_FROM=$< \
 	  ECO_SDC=$(CURDIR)/constraints/erft_dfe/shift.sdc ECO_TO=5_route_shift \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_6_eco_shift
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_7_eco_shift
 	test -f $(TOP_ECO_RESULTS)/5_route_shift.odb
 	mv $(TOP_ECO_RESULTS)/5_route_shift.odb $@
 	cp $(TOP_ECO_RESULTS)/5_route_func.sdc $(TOP_ECO_RESULTS)/5_route.sdc
