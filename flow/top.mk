@@ -221,7 +221,12 @@ $(TOP_ECO_RESULTS)/5_route_clock.odb: $(TOP_ECO_RESULTS)/5_route_func.odb $(TOP_
 	  RUN_LOG_NAME_STEM=5_5_eco_clock
 	test -f $@
 
-$(TOP_ECO_RESULTS)/5_route_capture.odb: $(TOP_ECO_RESULTS)/5_route_clock.odb $(TOP_ECO_TEST_STAMP)
+# The port registers' balance can be left out (TOP_ECO_PORT_CLOCK=0): capture
+# then starts from the func session.
+TOP_ECO_PORT_CLOCK ?= 1
+TOP_ECO_BEFORE_TEST := $(TOP_ECO_RESULTS)/$(if $(filter 1,$(TOP_ECO_PORT_CLOCK)),5_route_clock,5_route_func).odb
+
+$(TOP_ECO_RESULTS)/5_route_capture.odb: $(TOP_ECO_BEFORE_TEST) $(TOP_ECO_TEST_STAMP)
 	rm -f $@
 	ECO_HOLD_MARGIN=$(TOP_ECO_TEST_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=0 ECO_FROM=$< \
 	  ECO_SDC=$(CURDIR)/constraints/erft_dfe/capture.sdc ECO_TO=5_route_capture \
