@@ -221,9 +221,12 @@ $(TOP_ECO_RESULTS)/5_route_clock.odb: $(TOP_ECO_RESULTS)/5_route_func.odb $(TOP_
 	  RUN_LOG_NAME_STEM=5_5_eco_clock
 	test -f $@
 
-# The port registers' balance can be left out (TOP_ECO_PORT_CLOCK=0): capture
-# then starts from the func session.
-TOP_ECO_PORT_CLOCK ?= 1
+# The port registers' balance is left out unless TOP_ECO_PORT_CLOCK=1, and
+# capture then starts from the func session. In run top-18 the session's
+# route did not converge twice, with 68 and then 109 markers left after
+# every pass, most of them on stat_h2[116], a net from tile 7's pins that
+# the session's setup repair had made it route again (runs/eco.rst).
+TOP_ECO_PORT_CLOCK ?= 0
 TOP_ECO_BEFORE_TEST := $(TOP_ECO_RESULTS)/$(if $(filter 1,$(TOP_ECO_PORT_CLOCK)),5_route_clock,5_route_func).odb
 
 $(TOP_ECO_RESULTS)/5_route_capture.odb: $(TOP_ECO_BEFORE_TEST) $(TOP_ECO_TEST_STAMP)
