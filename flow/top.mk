@@ -168,12 +168,13 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds ;
 # variant. The flow's run target pipes its log through tee, so each rule
 # checks for the database itself.
 #
-# Four sessions, each a target of its own. func comes first, in two rounds:
+# Sessions, each a target of its own. func comes first, in two rounds:
 # run top-17's single round met setup on its own estimate (+0.7 ps at SS)
 # and read -35.0 ps on the extraction of its route, the figure that sign-off
-# then gave, on a slew buffer whose new wire it had not seen. Then the
-# output registers' clock (flow/erft_dfe/port_clock.tcl, one func round),
-# since sign-off's port-register skew read 89.4 ps against 47.1 on top-17.
+# then gave, on a slew buffer whose new wire it had not seen. Then, where
+# TOP_ECO_PORT_CLOCK is 1, the output registers' clock
+# (flow/erft_dfe/port_clock.tcl, one func round), since sign-off's
+# port-register skew read 89.4 ps against 47.1 on top-17; it is off (below).
 # Then capture and shift, a session each: the flow's constraints time func
 # alone, so after the tree's test-mode repairs on global routes nothing read
 # the test modes on the routed layout, and run top-17's sign-off missed hold
@@ -224,8 +225,8 @@ $(TOP_ECO_RESULTS)/5_route_clock.odb: $(TOP_ECO_RESULTS)/5_route_func.odb $(TOP_
 # The port registers' balance is left out unless TOP_ECO_PORT_CLOCK=1, and
 # capture then starts from the func session. In run top-18 the session's
 # route did not converge twice, with 68 and then 109 markers left after
-# every pass, most of them on stat_h2[116], a net from tile 7's pins that
-# the session's setup repair had made it route again (runs/eco.rst).
+# every pass, most of them on stat_h2[116], a net from tile 7's pins
+# (runs/eco.rst).
 TOP_ECO_PORT_CLOCK ?= 0
 TOP_ECO_BEFORE_TEST := $(TOP_ECO_RESULTS)/$(if $(filter 1,$(TOP_ECO_PORT_CLOCK)),5_route_clock,5_route_func).odb
 

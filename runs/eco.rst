@@ -157,3 +157,89 @@ and -35.0 ps after its route, so the ECO can now run further rounds on the
 extraction of its own route (ECO_ROUNDS, flow/common/eco.tcl). With one
 round the tile's ECO wrote the same DEF as before the change; a second
 round has not been run at either level.
+
+The top's ECO in sessions (run top-18)
+--------------------------------------
+
+Run top-18 starts from run top-17's routed top (its base variant's
+5_route.odb, the same database) in the same clone, and runs the top's ECO
+again as several sessions, each a ``make`` target of its own
+(flow/top.mk), with the tile's stages standing. Every session is at 14
+threads, alone on the machine but for the scratch timing sessions named
+below.
+
+The first order tried was capture, shift, then func. The capture session
+read capture hold at -81.3 ps (SS) and -16.4 ps (FF) on the routed layout,
+put in 70 delay cells to a margin of 20 ps, and its route converged with no
+restart (138 cells added with their fill, 273 nets routed again; +23.5 /
++19.8 ps after). The shift session that followed found one endpoint and
+added one cell. The order was stopped there, because a scratch timing
+session on run top-17's final top (capture constraints, the fast corner
+alone and both corners loaded, both -44.8 ps) and on its base database
+(+1.1 ps on the same path) showed that top-17's func ECO had made the
+capture miss at u_adapt.step_h_core[0]: its slew repair took the
+clock-to-output of u_axi_regs.step_h[0] at FF from 68.7 to 34.9 ps. The
+test modes now come after func, and the endpoints that capture missed on
+top-17 had at least 273 ps of func setup at SS, so their delay cells cost
+func nothing there.
+
+The func session runs two rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repairs (top-18)
+     - Route
+     - Setup / hold after (SS / FF, the ECO's extraction)
+   * - before
+     -
+     -
+     - -27.1 / -20.4 ps
+   * - 1
+     - 55 slew buffers, 18 cells resized, 3 pin swaps, 116 hold cells
+       (171 cells, 378 nets)
+     - converged, no restart
+     - -35.0 / -3.4 ps (run top-17's figures again)
+   * - 2
+     - 7 slew buffers, 22 cells resized, 1 pin swap, 3 hold cells
+       (10 cells, 43 nets)
+     - 793, 309, then 0 markers, no restart
+     - -14.3 / +5.2 ps
+
+The session took 55 minutes. Round 2's setup repair read +1.1 ps on its
+own estimate and -14.3 ps after its route: a second round halves the miss,
+and a third has not been run.
+
+A session for the output registers' clock came next
+(flow/erft_dfe/eco_clock.tcl with flow/erft_dfe/port_clock.tcl). It
+measured the 97 output registers of core_clk from 691.9 to 810.6 ps around
+a mean of 733.9 ps at SS, and took out 14 delay cells of the routed
+balance's chains, from the leaves of fec_symbol[36] to [47], [74], [49] to
+[59] and fec_valid, for a predicted 691.9 to 753.5 ps around 724.3 ps. Its
+route did not converge twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try (top-18)
+     - Repairs after the cuts
+     - Route
+   * - 1
+     - 1 hold cell, 1 cell resized and 2 pin swaps by the setup repair
+       (7 nets to route again, with the 14 cut nets)
+     - one restart (DRT-1231 at u_word_prefix.prefix_map[57] SE, whose net
+       then lost its wire); 68 markers after every pass, 56 of them on
+       stat_h2[116]
+   * - 2: no pin swaps, six further passes at higher costs and larger
+       windows
+     - 1 hold cell and the setup repair's changes (16 nets to route again)
+     - the same restart; 109 markers after every pass, 55 on stat_h2[116]
+       and 16 on stat_level[456]
+
+Both stopped with an error and wrote no database. The markers sit at
+x = 570 to 600 um, y = 120 um, where tile 7's statistics leave its pins
+for the adaptation's sums. Which of the session's changed nets reach that
+region was not read out. The session is left out of the flow (TOP_ECO_PORT_CLOCK = 0 in
+flow/top.mk) and port-register skew stays open (signoff/pending). Not
+tried: the cuts alone, without the session's setup and hold repairs.
