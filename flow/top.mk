@@ -237,6 +237,16 @@ $(TOP_ECO_RESULTS)/5_route_capture.odb: $(TOP_ECO_BEFORE_TEST) $(TOP_ECO_TEST_ST
 	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_6_eco_capture
 	test -f $@
 
+# The test-mode sessions are left out unless TOP_ECO_TEST=1, and the func
+# session's database is then the eco variant's. In run top-18 both test
+# sessions that started from the func session's database stopped: the
+# router found no access point at u_word_prefix.prefix_map[57] SE, the ECO
+# then routed that pin's whole net again (net15483), and 128 markers stayed
+# after every pass, as in the port clock session's two tries from the same
+# database. From the flow's routed database the same capture session had
+# converged with no restart (runs/eco.rst).
+TOP_ECO_TEST ?= 0
+ifeq ($(TOP_ECO_TEST),1)
 # The last session writes the eco variant's routed database, with the flow's
 # constraints, which the finishing stages read.
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_route_capture.odb $(TOP_ECO_TEST_STAMP)
@@ -247,6 +257,11 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_route_capture.odb $(TOP_ECO
 	test -f $(TOP_ECO_RESULTS)/5_route_shift.odb
 	mv $(TOP_ECO_RESULTS)/5_route_shift.odb $@
 	cp $(TOP_ECO_RESULTS)/5_route_func.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+else
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_route_func.odb
+	cp $(TOP_ECO_RESULTS)/5_route_func.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $< $@
+endif
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_FINAL_STAMP)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-finish
