@@ -243,3 +243,23 @@ for the adaptation's sums. Which of the session's changed nets reach that
 region was not read out. The session is left out of the flow (TOP_ECO_PORT_CLOCK = 0 in
 flow/top.mk) and port-register skew stays open (signoff/pending). Not
 tried: the cuts alone, without the session's setup and hold repairs.
+
+The capture session that followed, from the func session's database, read
+-80.0 ps (SS) and -36.2 ps (FF), put in 72 delay cells (145 cells with
+their fill, 286 nets to route again), and stopped like the port clock
+session: the router found no access point at u_word_prefix.prefix_map[57]
+SE, the ECO routed that pin's whole net (net15483) again, and 128 markers
+stayed after every pass. The same DRT-1231 began both tries of the port
+clock session, and none of the sessions from the flow's own routed database
+met it, so its cause lies in what the func session's two rounds placed or
+routed near that flop; which cell blocks the pin was not read out. Routing
+a whole scan-enable net again in a finished layout is what the restart
+does for any such pin (flow/common/eco.tcl), and here it did not converge.
+
+The test sessions are left out of the flow (TOP_ECO_TEST = 0 in
+flow/top.mk), so run top-18's final top is the func session's database,
+finished and streamed out; its test-mode hold stays open
+(signoff/pending). What would be tried next: the test sessions before the
+func rounds, whose route converged (above), with func then repairing on
+their delay cells; or the pin's access repaired by moving the cell beside
+it rather than routing the whole net again.
