@@ -153,12 +153,11 @@ the design as it stood, and the design was changed only where that failed.
        allowance: the review's example (core reset register to the AXI state
        register) had +8.4 ps of hold and -31.6 ps with 40 ps of skew, and
        the allowance cost 148 hold buffers. Sign-off ``slack`` on the top.
-     - fixed in the constraints; on the routed top of run top-17 (``make
-       signoff``, after its ECO) sign-off's func setup misses by 35.0 ps at
-       SS (22 endpoints, tile 0's ``symbol_valid_out`` to the output
-       registers) and func hold by 3.4 ps at FF on one endpoint from the
-       AXI step registers into the adaptation; shift and capture miss hold
-       by up to 80.5 ps at SS (runs/top-route.rst, "Run top-17"), open
+     - fixed in the constraints; on the routed top of run top-18 (``make
+       signoff``, after two ECO rounds) sign-off's func setup misses by
+       14.3 ps at SS (3 endpoints in the eye monitor) and func hold is met
+       (+5.2 ps at FF); shift and capture miss hold by up to 80.0 ps at SS
+       (runs/top-route.rst, "Run top-18"), open
    * - S2
      - Idle lanes park the gated clock branches for years while the running
        ones toggle, and bias temperature instability then skews them apart
@@ -169,13 +168,12 @@ the design as it stood, and the design was changed only where that failed.
      - ``scripts/clock_aging.py`` with ``tests/timing/bad_aging.sh``. The
        review's example path is not one: the tile's incoming state register
        is on the running branch.
-     - passes on the routed tile (10 of 10, run tile-11 in ``make
-       signoff``). On the final top of run top-17 it fails 3 of 10: one is
-       sign-off's setup miss, there fresh too (running to parked -35.0 ps
-       at SS), and two are aging's own, running to parked hold going from
-       +13.1 ps fresh to -4.2 ps aged at SS (``u_word_prefix.prefix_map[222]``
-       SI) and from +4.4 to -8.0 ps at FF (``u_state_loop.tile_state[14]``
-       SI), open
+     - passes on the routed tile (10 of 10, run tile-12 in ``make
+       signoff``). On the final top of run top-18 it fails 2 of 10: one is
+       sign-off's setup miss, there fresh too (running to parked -14.3 ps
+       at SS), and one is aging's own, running to parked hold going from
+       +13.2 ps fresh to -4.1 ps aged at SS (``u_word_prefix.prefix_map[222]``
+       SI), open (run top-17: 3 of 10)
    * - S3
      - Samples that change while ``ffe_valid`` is low (noise on an unused
        lane) reach the slicers through the ungated input register, so every

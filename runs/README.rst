@@ -338,6 +338,31 @@ taps included.
      - 0
      - 5,634.7
      - 53.6%
+   * - tile-12
+     - erft_tile
+     - GDS after its ECO, run again in top-18's ``make signoff`` after the
+       common ECO script changed; tile-11's abstract and figures again,
+       whole sign-off run passes
+     - +13.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 4,295.2
+     - 52.0%
+   * - top-18
+     - erft_dfe
+     - GDS after its ECO in two func rounds (top-17's routed database,
+       ``make signoff`` in its clone), whole sign-off run failed on a stale
+       pending row (electrical, which passes alone) and open on slack,
+       clocks and sdc
+     - -14.3
+     - -17.5
+     - +5.2 (func, FF), -80.0 (shift, SS)
+     - 0
+     - 0
+     - 5,635.8
+     - 53.6%
 
 Records
 -------

@@ -12,33 +12,47 @@ monitor in five SRAMs, memory BIST and a test data register.
 
 ![Routed macro](runs/img/top-route.png)
 
-The routed macro of run top-17 after its ECO (671.1 x 229.2 um) with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
+The routed macro of run top-18 after its ECO (671.1 x 229.2 um) with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
 
-**Status: not signed off.** Run top-17 is the first `make signoff` that ran
-to its end: both levels from their sources to GDS with their ECOs, a whole
-sign-off run of each, the project's checks and the hand-off views, on a new
-machine (runs/top-route.rst, "Run top-17"). Its stages took the tile 29
-minutes, the top 2 hours 23 minutes from synthesis to the end of its ECO
-(the front end beside the tile), and the top's sign-off run 54 minutes.
-Its verdicts:
+**Status: not signed off. Release 1.0** is run top-18's final databases
+(below, "Release 1.0"). Run top-18 is `make signoff` at commit 51e1a99 in
+the clone of run top-17, with every stage whose inputs had not changed
+standing: the tile's stages were run again and gave the same abstract
+(tile-12, tile-11's figures), and the top's stages up to detailed routing
+stood, so the run built the top's ECO anew, finished and streamed it out,
+and ran a whole sign-off run of each level, the project's checks and the
+hand-off views (runs/top-route.rst, "Run top-18"). It is not a run from a
+clean checkout; run top-17 was the last that started from one. Its verdicts:
 
     SIGNOFF PASS erft_tile: 26 passed
-    SIGNOFF OPEN erft_dfe (not signed off): 24 passed; open: slack, clocks, electrical, sdc
+    SIGNOFF FAIL erft_dfe (not signed off): 24 passed; failed: electrical; open: slack, clocks, sdc
 
-The top passes routing, drc, lvs, grid, ir, power, macros, placement,
-crossings, gatesim, equiv, mutants and the rest, and stands open on setup
-(-35.0 ps at SS, 22 endpoints), hold (-3.4 ps at FF in func, -80.5 ps at SS
-in shift and capture), port-register skew (89.4 ps against 47.1), one data
-pin at 323.5 ps against 320, and sign-off's own sdc rows ('tool:', below).
-scripts/final_checks.sh fails flat timing in every mode and the top's clock
-aging (signoff/pending). The run is not a release: it was started at commit
-2829ef5 and resumed in the same clone at commits 4a6b3e3 and 9ea3836 after
-two fixes (the tile abstract's obstructions, the top ECO's cell list), with
-every stage whose inputs had not changed standing; the commits after
-9ea3836 (the ECO's rounds, the hand-off beside sign-off) have not run
-through a routed top. The RTL was frozen at commit ea7f29c and changed
+The top's electrical group failed only on its own pending row, which
+nothing failed under any more ("remove the row"); with the row removed,
+`signoff run --only electrical` on the same layout passes (run top-18,
+runs/top-route.rst). The top passes routing, drc, lvs, grid, ir, power,
+macros, placement, crossings, gatesim, equiv, mutants and the rest, and
+stands open on setup (-14.3 ps at SS, 3 endpoints in the eye monitor), hold
+in shift and capture (-80.0 ps at SS, -36.2 / -38.1 ps at FF; func hold is
+met), port-register skew (89.2 ps against 47.1), and sign-off's own sdc rows
+('tool:', below). scripts/final_checks.sh fails flat timing in every mode
+and the top's clock aging (2 of 10) (signoff/pending). Each of these misses
+lists in its pending row what was tried and what limits it.
+The RTL was frozen at commit ea7f29c and changed
 since for two design review cases only (doc/specification.rst, "RTL
 freeze"). Each figure below names the run that made it (runs/README.rst).
+
+## Release 1.0
+
+Release 1.0 is run top-18's final databases, built by `make signoff` at
+commit 51e1a99: the tile (tile-12) and the top after its ECO, with the
+hand-off views that `make handoff` builds from them (doc/integration.rst,
+"Hand-off views"). It is **not signed off**: the tile is, the top is not
+(above), and doc/integration.rst ("Release 1.0") states what integration
+must allow for until a later release closes the top's misses. The misses
+stand under the rule that a target missed by three well-founded tries
+stays listed with its best figure and what limits it (signoff/pending).
+The release is tagged `v1.0` on the commit that records it.
 
 ## Targets and measured results
 
@@ -46,14 +60,14 @@ freeze"). Each figure below names the run that made it (runs/README.rst).
 |---|---|---|---|
 | Throughput | 48 symbols per cycle (51 GBd) | 48 | bench `workload` |
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
-| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +13.5 ps (sign-off); top -35.0 ps, 22 endpoints, tile 0's `symbol_valid_out` to the output registers (sign-off, func and mbist, after the ECO) | tile-11, top-17 |
-| Hold at FF, 8 ps | not negative | tile +6.6 ps (sign-off); top -3.4 ps in func (1 endpoint), -44.8 ps in shift and capture (sign-off); at SS shift and capture read -80.5 ps (AXI registers into the TDR) | tile-11, top-17 |
-| Clock within 30 ps of the common mean | every register, each corner | tile 45.0 ps sign-off skew; top fails sign-off's port skew at the output registers (89.4 / 70.9 / 59.5 ps at SS / TT / FF against 47.1, 17 of 97 at SS); clock-pin slew at TT 52.0 ps at most (limit 60); flat timing of the macro at SS: 4,476 of 33,400 core_clk registers beyond 30 ps, farthest a spare flop at 115.7 ps (open) | tile-11, top-17 |
+| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +13.5 ps (sign-off); top -14.3 ps, 3 endpoints, `u_eye_monitor.tile_select[7]` to `u_eye_monitor.stage1_symbol[0]` (sign-off, func and mbist, after two ECO rounds; top-17: -35.0 ps after one) | tile-12, top-18 |
+| Hold at FF, 8 ps | not negative | tile +6.6 ps (sign-off); top +5.2 ps in func and mbist, -36.2 ps in shift and -38.1 ps in capture at FF (sign-off); at SS shift and capture read -80.0 ps (AXI registers into the TDR) | tile-12, top-18 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 45.0 ps sign-off skew; top fails sign-off's port skew at the output registers (89.2 / 70.8 / 59.4 ps at SS / TT / FF against 47.1, 17 of 97 at SS); clock-pin slew at TT 52.0 ps at most (limit 60); flat timing of the macro at SS: core_clk registers from 620.8 to 800.3 ps around a common mean of 685.7 ps, farthest a spare flop at 114.7 ps (open) | tile-12, top-18 |
 | Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 52.0% routed | tile-10 |
-| Top utilization | 53% | 53.6% over the core, 15.8% over the strip (final database) | top-17 |
-| Channels | 10 um or less | 7.99 um | top-17 |
+| Top utilization | 53% | 53.6% over the core, 15.8% over the strip (final database) | top-18 |
+| Channels | 10 um or less | 7.99 um | top-18 |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top signals on M2-M7 (748 mm of wire, 4.4 mm on M7), M8-M9 power only | tile-6, top-6 |
-| SLVT share | 35% or less | 0.64% of the macro's 306,772 cells | top-17 |
+| SLVT share | 35% or less | 0.64% of the macro's 306,782 cells | top-18 |
 | Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | func: tile 0.20% VDD and 0.17% VSS, top 0.39% VDD and 0.49% VSS at the workload (sign-off), 0.82% on the worse rail (VSS) for both together at 1.25 times it; shift (scripts/shift_ir.py): 0.48% VDD, 0.47% VSS, top grid and tile together | tile-11, top-17 |
 | Idle power | 15% of full load or less | 5.73% held samples, 6.91% with noise, on the final netlists | top-17, tile-11 |
 | Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-17 |
@@ -95,9 +109,9 @@ and is needed for the tests. Nothing else is installed.
 | `make tile-eco tile-abstract` | the tile to GDS through its slew and hold ECO, and its final abstract for the top (one session a corner) |
 | `make tile-place-abstract` | the tile's placement abstract (ideal clocks), on which the top's synthesis, floorplan and placement run; `scripts/compare_lef.py` holds its LEF to the final one's pins and routing obstructions before the top's clock tree (bad-input test `tests/floorplan/bad_lef.sh`) |
 | `make top-final` | the top to GDS on the tile's abstract |
-| `make top-eco` | a slew, setup and hold ECO on the routed top that routes only the nets it changed, finished as the eco variant; the clock nets lose their non-default rule first and the platform's dont_use list holds; its route converged at the top in run top-17 (2,454, 1,079, 7, 1, 1 and 0 markers after its six passes, no restart); further rounds on the extraction of its own route can be asked for with ECO_ROUNDS, which has not been run at the top (runs/eco.rst, runs/top-route.rst) |
+| `make top-eco` | a slew, setup and hold ECO on the routed top in sessions that each route only the nets they changed, finished as the eco variant; the clock nets lose their non-default rule first and the platform's dont_use list holds. By default one func session of two rounds: in run top-18 it took setup at SS from -27.1 to -35.0 then -14.3 ps and hold at FF from -20.4 to -3.4 then +5.2 ps, the figures that sign-off gave. Sessions for the port registers' clock (TOP_ECO_PORT_CLOCK=1) and for hold in capture and shift (TOP_ECO_TEST=1) are off, since after the func rounds their routes did not converge (runs/eco.rst) |
 | `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`, at fixed thread counts: the tile is placed and its placement abstract written, then the tile's routing, ECO, final abstract and sign-off run go on beside the top's synthesis, floorplan and placement, and the top's clock tree waits for the tile's final abstract; the project's checks run beside the top's sign-off; builds the hand-off views; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks and views pass |
-| `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"); built by `make signoff` in run top-17 on top-17 and tile-11, exit status 0 |
+| `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"); built by `make signoff` in runs top-17 and top-18, exit status 0 in both |
 | `make figures RUN=name` | the integration notes' table of measured figures (doc/measured_figures.rst) from the build folder that `make signoff` left, by `scripts/measured_figures.py`; it stops on any missing report or figure |
 | `make scan-tile`, `make scan-top` | chain tracing, the hand-off chain file and the staggered shift simulation |
 | `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, staggered shift and capture, memory BIST through the TDR on both final netlists, `scan_en` timing, the test-mode input budgets against the tile's insertion delay, parked-branch aging, flat timing in every mode and corner, idle power, shift IR |
