@@ -263,3 +263,8 @@ finished and streamed out; its test-mode hold stays open
 func rounds, whose route converged (above), with func then repairing on
 their delay cells; or the pin's access repaired by moving the cell beside
 it rather than routing the whole net again.
+
+In run top-18's ``make signoff`` the func session's database was finished
+and signed off: sign-off read setup -14.3 ps at SS and hold +5.2 ps at FF
+in func, the figures of the session's own extraction after its second
+round (runs/top-route.rst, "Run top-18").
