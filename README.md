@@ -68,9 +68,9 @@ The release is tagged `v1.0` on the commit that records it.
 | Channels | 10 um or less | 7.99 um | top-18 |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top signals on M2-M7 (748 mm of wire, 4.4 mm on M7), M8-M9 power only | tile-6, top-6 |
 | SLVT share | 35% or less | 0.64% of the macro's 306,782 cells | top-18 |
-| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | func: tile 0.20% VDD and 0.17% VSS, top 0.39% VDD and 0.49% VSS at the workload (sign-off), 0.82% on the worse rail (VSS) for both together at 1.25 times it; shift (scripts/shift_ir.py): 0.48% VDD, 0.47% VSS, top grid and tile together | tile-11, top-17 |
-| Idle power | 15% of full load or less | 5.73% held samples, 6.91% with noise, on the final netlists | top-17, tile-11 |
-| Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-17 |
+| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | func: tile 0.20% VDD and 0.17% VSS, top 0.39% VDD and 0.49% VSS at the workload (sign-off), 0.82% on the worse rail (VSS) for both together at 1.25 times it; shift (scripts/shift_ir.py): 0.48% VDD, 0.47% VSS, top grid and tile together | tile-12, top-18 |
+| Idle power | 15% of full load or less | 5.73% held samples, 6.91% with noise, on the final netlists | top-18, tile-12 |
+| Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-18 |
 | Line and branch coverage | 90% | top 100% / 100% | sign-off `coverage` |
 
 Open work is listed in signoff/pending. Checks that this README claims were run
