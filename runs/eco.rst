@@ -268,3 +268,57 @@ In run top-18's ``make signoff`` the func session's database was finished
 and signed off: sign-off read setup -14.3 ps at SS and hold +5.2 ps at FF
 in func, the figures of the session's own extraction after its second
 round (runs/top-route.rst, "Run top-18").
+
+Capture session with the new cells padded (on run top-18's func database)
+-------------------------------------------------------------------------
+
+The capture session after the func rounds was tried once more, by hand, on
+run top-18's func session database (``eco/5_route_func.odb`` in its clone),
+with the session's make settings (hold margin 20 ps, capture constraints, no
+slew or setup repair) at 8 threads, beside the first stages of run top-19.
+It ran a scratch copy of flow/common/eco.tcl that gives every new or resized
+cell a placement padding of one site on each side for the round's
+``detailed_placement`` and takes it off again after:
+
+::
+
+   +  set padded {}
+   +  if {[info exists ::env(ECO_NEW_PADDING)] && $::env(ECO_NEW_PADDING) > 0} {
+   +    foreach inst [$block getInsts] {
+   +      if {[$inst getPlacementStatus] eq "PLACED"} {
+   +        lappend padded $inst
+   +      }
+   +    }
+   +    foreach inst $padded {
+   +      dpl::set_padding_inst $inst $::env(ECO_NEW_PADDING) $::env(ECO_NEW_PADDING)
+   +    }
+   +  }
+      detailed_placement
+   +  foreach inst $padded {
+   +    dpl::set_padding_inst $inst 0 0
+   +  }
+
+The idea was that a new delay cell abutting the flop took the SE pin's
+access. It is not the cause. Before the session, a pin-access run on the
+func database as it was saved (scripts/probes/pin_access.tcl,
+``PROBE_INST='u_word_prefix.prefix_map\[57\]$_DFF_P_'``) gave the SE pin one
+preferred access point, with no new cell within 3 um of the flop. In the
+padded session the round added the same 145 cells (286 nets to route
+again), and the first routing pass again stopped at 80% with DRT-1231 at
+the same SE pin, by then with 144 markers (the unpadded try: 128). After the
+restart the next pass stood at 247 markers at 50%, and the session was
+stopped there, before run top-19's detailed route needed the memory. The
+markers of the unpadded try lie at the die's west edge, x = 0 to 130 um and
+y = 120 to 220 um (its 5_eco_drc.rpt: 71 shorts, 36 end-of-line keep-outs,
+15 spacing, 5 on cuts, mostly on M2 and M3), where the AXI registers
+(x = 1 to 127 um, y = 131 to 217 um in the final DEF), the TDR (x = 1 to
+7 um) and their ports are, and where the session's worst paths start and
+end (where its delay cells went was not read out); the SE pin is at
+x = 194 um. So the capture session after the func rounds fails on
+the routing room at the west edge, and the DRT-1231 restart comes on top of
+it. The padding is not in the flow.
+
+The delay cells themselves treat a clock cause (runs/top-route.rst,
+"Causes of the test-mode hold misses, read on run top-18"): in shift and
+capture the AXI registers take test_clk[0] about 110 ps ahead of group 0's
+registers and the TDR's.
