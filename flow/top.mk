@@ -222,6 +222,23 @@ $(TOP_ECO_RESULTS)/5_route_clock.odb: $(TOP_ECO_RESULTS)/5_route_func.odb $(TOP_
 	  RUN_LOG_NAME_STEM=5_5_eco_clock
 	test -f $@
 
+# The AXI registers' clock in the test modes (flow/erft_dfe/test_clock.tcl,
+# one func round): delay cells ahead of the AXI clock mux's test input and
+# ahead of the TDR's done synchronizer. The counts are those of the timing
+# session on run top-18's final top that the script's header tabulates.
+TOP_TEST_CLOCK_SETTINGS := ECO_TEST_CLOCK_CELLS=6 ECO_TEST_SYNC_CELLS=2
+TOP_ECO_TEST_CLOCK_STAMP := $(shell echo '$(TOP_ECO_HOLD_MARGIN) $(TOP_TEST_CLOCK_SETTINGS)' | \
+  flow/stamp.sh $(TOP_STAMPS)/eco_test_clock /dev/stdin \
+  flow/common/eco.tcl $(addprefix $(TOP_SCRIPTS)/,eco.tcl eco_test_clock.tcl test_clock.tcl untimed_nets.tcl))
+
+$(TOP_ECO_RESULTS)/5_route_test_clock.odb: $(TOP_ECO_RESULTS)/5_route_func.odb $(TOP_ECO_TEST_CLOCK_STAMP)
+	rm -f $@
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=0 ECO_ROUNDS=1 ECO_FROM=$< \
+	  ECO_SDC=$(TOP_ECO_RESULTS)/5_route_func.sdc ECO_TO=5_route_test_clock $(TOP_TEST_CLOCK_SETTINGS) \
+	  ECO_RESULTS=$(TOP_ECO_RESULTS) $(TOP_ORFS) $(TOP_UNTIMED_SETTINGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_test_clock.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_test_clock
+	test -f $@
+
 # The port registers' balance is left out unless TOP_ECO_PORT_CLOCK=1, and
 # capture then starts from the func session. In run top-18 the session's
 # route did not converge twice, with 68 and then 109 markers left after
@@ -246,6 +263,9 @@ $(TOP_ECO_RESULTS)/5_route_capture.odb: $(TOP_ECO_BEFORE_TEST) $(TOP_ECO_TEST_ST
 # database. From the flow's routed database the same capture session had
 # converged with no restart (runs/eco.rst).
 TOP_ECO_TEST ?= 0
+# The AXI registers' test-mode clock session is left out unless
+# TOP_ECO_TEST_CLOCK=1: it has not yet run through `make signoff`.
+TOP_ECO_TEST_CLOCK ?= 0
 ifeq ($(TOP_ECO_TEST),1)
 # The last session writes the eco variant's routed database, with the flow's
 # constraints, which the finishing stages read.
@@ -257,6 +277,10 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_route_capture.odb $(TOP_ECO
 	test -f $(TOP_ECO_RESULTS)/5_route_shift.odb
 	mv $(TOP_ECO_RESULTS)/5_route_shift.odb $@
 	cp $(TOP_ECO_RESULTS)/5_route_func.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+else ifeq ($(TOP_ECO_TEST_CLOCK),1)
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_route_test_clock.odb
+	cp $(TOP_ECO_RESULTS)/5_route_func.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $< $@
 else
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_route_func.odb
 	cp $(TOP_ECO_RESULTS)/5_route_func.sdc $(TOP_ECO_RESULTS)/5_route.sdc
