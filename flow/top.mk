@@ -34,10 +34,24 @@ TOP_VERILOG ?= $(filter-out %/erft_tile.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)
 # the command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The sequential cells' Liberty files as sign-off reads their clock gates
+# (flow/common/icg_libs.sh), written before any rule runs and rewritten only
+# where their content changes; flow/erft_dfe/config.mk reads them in place of
+# the kit's.
+TOP_ICG_LIB_DIR := $(TOP_BUILD)/lib_icg
+TOP_ICG_SOURCES := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_*.lib))
+TOP_ICG_LIBS := $(shell flow/common/icg_libs.sh $(TOP_ICG_LIB_DIR) $(TOP_ICG_SOURCES) || echo FAILED)
+ifneq ($(filter FAILED,$(TOP_ICG_LIBS)),)
+$(error flow/common/icg_libs.sh failed on $(TOP_ICG_SOURCES))
+endif
+ifeq ($(TOP_ICG_SOURCES),)
+$(error no sequential Liberty files under $(FLOW_HOME)/platforms/asap7/lib/NLDM)
+endif
+
 # The flow and own sessions with a given set of tile libraries: $(1) slow,
 # $(2) fast, $(3) typical
 top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TOP_ICG_LIB_DIR=$(TOP_ICG_LIB_DIR) \
   TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(1) TILE_LIB_FAST=$(2) \
   TILE_GDS=$(TILE_GDS) TILE_LATENCY=$(TILE_ABSTRACT)/erft_tile_slow.latency \
   VERILOG_FILES="$(TOP_VERILOG)" DONT_USE_CELLS="$(TOP_DONT_USE)"

@@ -35,9 +35,16 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
 # Timing repair at both corners
+# The sequential cells' files are read as sign-off reads their clock gates:
+# flow/common/icg_libs.sh writes copies into TOP_ICG_LIB_DIR (flow/top.mk)
+# whose ICG cells pass the clock where SE is held at 1, as in shift and
+# capture. With the kit's files the test-mode repairs left every register
+# behind a gate untimed (runs/top-route.rst, "Causes of the test-mode hold
+# misses, read on run top-18").
+erft_icg_libs = $(foreach lib,$(1),$(if $(and $(TOP_ICG_LIB_DIR),$(findstring _SEQ_,$(notdir $(lib)))),$(TOP_ICG_LIB_DIR)/$(notdir $(lib)),$(lib)))
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) $(SRAM_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(call erft_icg_libs,$(WC_NLDM_LIB_FILES)) $(TILE_LIB_SLOW) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(call erft_icg_libs,$(BC_NLDM_LIB_FILES)) $(TILE_LIB_FAST) $(SRAM_LIBS)
 export HOLD_SLACK_MARGIN = 20
 # Setup keeps 30 ps at the repairs after the tree and at global routing, and
 # hold repair may not take it: run top-6 read -141.5 ps at sign-off on eye
