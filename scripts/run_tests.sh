@@ -53,6 +53,7 @@ flow_checks() {
     step tile_place make --no-print-directory tile-place tile-place-abstract || return 1
     tile_place_checks &
     step lef_fault tests/floorplan/bad_lef.sh
+    step icg_fault tests/timing/bad_icg_libs.sh
     step tile_early signoff run signoff/erft_tile.toml --early $TILE_RESULTS/3_place.odb --out build/ci/signoff_tile_early
     step tile_floorplan openroad -python -exit scripts/check_floorplan.py erft_tile $TILE_RESULTS/3_place.odb flow/erft_tile/config.mk
     step top_floorplan make --no-print-directory top-floorplan || return 1
@@ -78,7 +79,7 @@ for result in "$logs"/*.result; do
     esac
 done
 for expected in function xcheck xcheck_fault tile_place tile_netlist tile_chains tile_shift chains_fault shift_fault \
-    tile_slvt slvt_fault tile_early tile_floorplan floorplan_fault lef_fault top_floorplan top_early top_targets; do
+    tile_slvt slvt_fault tile_early tile_floorplan floorplan_fault lef_fault icg_fault top_floorplan top_early top_targets; do
     if [ ! -f "$logs/$expected.result" ]; then
         echo "FAIL $expected (not run, an earlier step failed)"
         failed=$((failed + 1))

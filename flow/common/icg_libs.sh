@@ -17,9 +17,11 @@
 # Each file that has such a line is copied into OUT_DIR with that line
 # removed, and a copy is rewritten only when its content would change. Each
 # line of the output names the file to read in place of its argument: the
-# copy, or the argument itself where it has no such line. A missing file,
-# or a copy whose count of removed lines is not that of the combinational_fall
-# conditions, stops the script.
+# copy, or the argument itself where it has no ICG cell. A missing file, or
+# one whose number of removed lines differs from its number of ICG cells
+# (clock_gating_integrated_cell), stops the script, so that a view written
+# another way is not passed on with its gates still closed
+# (tests/timing/bad_icg_libs.sh).
 set -euo pipefail
 out=$1
 shift
@@ -29,8 +31,7 @@ for lib in "$@"; do
     echo "icg_libs: no file $lib" >&2
     exit 1
   fi
-  count=$(zcat -f "$lib" | awk '/timing_type : combinational_fall;/ {fall = 1; next}
-    fall && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$/ {n++} {fall = 0} END {print n + 0}')
+  count=$(zcat -f "$lib" | grep -c clock_gating_integrated_cell || true)
   if [ "$count" = 0 ]; then
     echo "$lib"
     continue
@@ -41,7 +42,7 @@ for lib in "$@"; do
     fall && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$/ {fall = 0; removed++; next}
     {fall = 0; print} END {print removed + 0 > "/dev/stderr"}' > "$tmp" 2> "$tmp.count"
   if [ "$(cat "$tmp.count")" != "$count" ]; then
-    echo "icg_libs: $lib: removed $(cat "$tmp.count") conditions of $count" >&2
+    echo "icg_libs: $lib: removed $(cat "$tmp.count") clock gate conditions for $count ICG cells" >&2
     rm -f "$tmp" "$tmp.count"
     exit 1
   fi

@@ -128,6 +128,9 @@ and is needed for the tests. Nothing else is installed.
   (`make tile-place tile-place-abstract`), then
   `signoff run signoff/erft_tile.toml --early` on the placed tile, and the
   bad-input test of the LEF comparison (`tests/floorplan/bad_lef.sh`, below)
+- the bad-input test of `flow/common/icg_libs.sh`, which writes the copies of
+  the kit's sequential Liberty files that the top's flow reads
+  (`tests/timing/bad_icg_libs.sh`)
 - the top's synthesis and floorplan on the tile's placement abstract, then
   `signoff run signoff/erft_dfe.toml --early` on the top's synthesized netlist
   with that abstract (`-D abstract=build/erft_tile/abstract_place`)
