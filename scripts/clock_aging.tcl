@@ -63,6 +63,16 @@ foreach vt {L R SL} {
 }
 lappend libraries {*}$extra_libraries
 suppress_msg 1212
+
+# The sequential cells' files as sign-off reads their clock gates, whose
+# CLK to GCLK arc the kit's view closes where SE is held at 1 (shift and
+# capture): copies by flow/common/icg_libs.sh
+set icg_root [file normalize [file join [file dirname [info script]] ..]]
+if {[catch {exec $icg_root/flow/common/icg_libs.sh $icg_root/build/flat_timing/lib_icg {*}$libraries} mapped]} {
+  stop "flow/common/icg_libs.sh: $mapped"
+}
+set libraries [split [string trim $mapped] "\n"]
+
 foreach library $libraries {
   if {![file readable $library]} {
     stop "missing Liberty $library"
@@ -311,7 +321,7 @@ puts $stream ""
 puts $stream "Design      [expr {$odb ne "" ? $odb : $netlist}]"
 puts $stream "Parasitics  $parasitics"
 puts $stream "SDC         $sdc"
-puts $stream "Liberty     [llength $libraries] files (${kit}_NLDM_LIB_FILES_T, L R SL[expr {[llength $extra_libraries] ? ", [join [lmap l $extra_libraries {file tail $l}] {, }]" : ""}])"
+puts $stream "Liberty     [llength $libraries] files (${kit}_NLDM_LIB_FILES_T, L R SL[expr {[llength $extra_libraries] ? ", [join [lmap l $extra_libraries {file tail $l}] {, }]" : ""}]; [llength [lsearch -all $libraries */lib_icg/*]] sequential ones as sign-off reads their clock gates, flow/common/icg_libs.sh)"
 puts $stream [format "Aging       %.3f of the parked cells' delay, late derate %.4f on %d cells (SDC's own %.4f)" \
   $fraction $aged_derate [llength $gated_cells] $late_cell_derate]
 puts $stream "Registers   [llength $running] running, [llength $gated] parked behind [llength $gates] gates"

@@ -75,6 +75,14 @@ foreach vt {L R SL} {
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
 
+# The sequential cells' files as sign-off reads their clock gates, whose
+# CLK to GCLK arc the kit's view closes where SE is held at 1 (shift and
+# capture): copies by flow/common/icg_libs.sh
+if {[catch {exec $root/flow/common/icg_libs.sh $root/build/flat_timing/lib_icg {*}$libraries} mapped]} {
+  stop "flow/common/icg_libs.sh: $mapped"
+}
+set libraries [split [string trim $mapped] "\n"]
+
 # The kit's Liberty has output-pin timing groups, which the platform silences too
 suppress_msg 1212
 foreach library $libraries {
@@ -408,7 +416,7 @@ if {$flat} {
   puts $stream "Top SPEF       $top_spef"
 }
 puts $stream "SDC            $sdc"
-puts $stream "Liberty        [llength $libraries] files, [file dirname [lindex $libraries 0]] (${kit}_NLDM_LIB_FILES_T, L R SL)"
+puts $stream "Liberty        [llength $libraries] files, [file dirname [lindex $libraries 0]] (${kit}_NLDM_LIB_FILES_T, L R SL; [llength [lsearch -all $libraries */lib_icg/*]] sequential ones as sign-off reads their clock gates, flow/common/icg_libs.sh)"
 puts $stream "Physical-only  $physical_only cells without Liberty"
 puts $stream "Floating       [llength $floating] drivers without loads, not in the SPEF: [lrange $floating 0 11]"
 puts $stream "Clock gates    [llength $held_open] held open by test_mode, timed with the test enable at 0"

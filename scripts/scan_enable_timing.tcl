@@ -61,6 +61,15 @@ foreach vt {L R SL} {
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
 suppress_msg 1212
+
+# The sequential cells' files as sign-off reads their clock gates, whose
+# CLK to GCLK arc the kit's view closes where SE is held at 1 (shift and
+# capture): copies by flow/common/icg_libs.sh
+if {[catch {exec $root/flow/common/icg_libs.sh $root/build/flat_timing/lib_icg {*}$libraries} mapped]} {
+  stop "flow/common/icg_libs.sh: $mapped"
+}
+set libraries [split [string trim $mapped] "\n"]
+
 foreach library $libraries {
   if {![file readable $library]} {
     stop "missing Liberty $library"
