@@ -322,3 +322,54 @@ The delay cells themselves treat a clock cause (runs/top-route.rst,
 "Causes of the test-mode hold misses, read on run top-18"): in shift and
 capture the AXI registers take test_clk[0] about 110 ps ahead of group 0's
 registers and the TDR's.
+
+The AXI test clock as an ECO session (on run top-19's func database)
+---------------------------------------------------------------------
+
+flow/erft_dfe/eco_test_clock.tcl (``TOP_ECO_TEST_CLOCK=1``, not part of
+``make signoff``) was run once, by hand with the rule's settings, on a
+copy of run top-19's func session database (``eco/5_route_func.odb`` and its
+SDC, the release run's, byte for byte) in the clone of run top-20 at commit
+22da9fb, at 8 threads beside top-19's sign-off run, and written as a
+variant of its own (``eco_tc``), then finished and streamed out with the
+flow's ``do-finish`` and ``do-gds``. Its round put in six BUFx2 ahead of
+``u_axi_clock_mux.mux`` A1 and two ahead of the TDR's done synchronizer, and
+its func hold repair one more buffer (9 cells, 5 signal nets and the clock
+net of A1 routed again). The route converged with no restart: 48 markers
+after its first pass (11 min 58 s, 26.3 GB at its peak), none after the
+next. The session's own extraction read setup -14.9 ps at SS and hold +5.4
+ps at FF in func (before: -15.0 and +4.1 ps).
+
+Sign-off on that layout, ``signoff run signoff/erft_dfe.toml -D
+layout=build/erft_dfe/results/asap7/erft_dfe/eco_tc --only
+slack,clocks,electrical`` (its own ``--out``), against run top-19's whole
+run on the layout it started from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold (sign-off), SS / TT / FF
+     - run top-19
+     - with the session
+   * - func and mbist
+     - +9.0 / +11.1 / +4.1 ps
+     - +9.0 / +11.1 / +5.4 ps
+   * - shift
+     - -79.2 / -43.3 / -38.5 ps (8, 10, 41 endpoints)
+     - -43.6 / -34.5 / -31.9 ps (4, 4, 6 endpoints)
+   * - capture
+     - -79.2 / -43.3 / -40.5 ps (8, 21, 348 endpoints)
+     - -43.6 / -34.5 / -40.5 ps (4, 17, 317 endpoints)
+
+Setup in func and mbist stays at -14.9 ps. The AXI registers' paths into the
+TDR and into group 0 no longer miss. What is left starts at a scan input
+into a gated register (``scan_in[8]`` into ``u_capture.stage1_data[3]`` SI,
+-43.6 ps at SS; the flow's timer on sign-off's reading of the gates had put
+that endpoint at -8.6 ps on run top-18's final top, and the difference was
+not read) and, in capture at FF, the tile-to-sum
+paths (tile 3's ``stat_level[43]`` into ``u_adapt.g_total[4].term[30]``),
+both behind clock gates that the flow's repairs did not see (runs/top-route.rst,
+"Causes of the test-mode hold misses, read on run top-18"). The layout is
+not the release's and has no whole sign-off run; the session stays out of
+``make signoff`` until a run with the flow's new reading of the gates has
+shown what the tree stage's repairs leave to it.
