@@ -153,11 +153,12 @@ the design as it stood, and the design was changed only where that failed.
        allowance: the review's example (core reset register to the AXI state
        register) had +8.4 ps of hold and -31.6 ps with 40 ps of skew, and
        the allowance cost 148 hold buffers. Sign-off ``slack`` on the top.
-     - fixed in the constraints; on the routed top of run top-18 (``make
-       signoff``, after two ECO rounds) sign-off's func setup misses by
-       14.3 ps at SS (3 endpoints in the eye monitor) and func hold is met
-       (+5.2 ps at FF); shift and capture miss hold by up to 80.0 ps at SS
-       (runs/top-route.rst, "Run top-18"), open
+     - fixed in the constraints; on the routed top of the release run,
+       run top-19 (``make signoff`` from a clean clone of v1.0, after two
+       ECO rounds), sign-off's func setup misses by 15.0 ps at SS (3
+       endpoints in the eye monitor) and func hold is met (+4.1 ps at FF);
+       shift and capture miss hold by up to 79.2 ps at SS
+       (runs/top-route.rst, "Run top-19"), open
    * - S2
      - Idle lanes park the gated clock branches for years while the running
        ones toggle, and bias temperature instability then skews them apart
@@ -168,12 +169,14 @@ the design as it stood, and the design was changed only where that failed.
      - ``scripts/clock_aging.py`` with ``tests/timing/bad_aging.sh``. The
        review's example path is not one: the tile's incoming state register
        is on the running branch.
-     - passes on the routed tile (10 of 10, run tile-12 in ``make
-       signoff``). On the final top of run top-18 it fails 2 of 10: one is
-       sign-off's setup miss, there fresh too (running to parked -14.3 ps
-       at SS), and one is aging's own, running to parked hold going from
-       +13.2 ps fresh to -4.1 ps aged at SS (``u_word_prefix.prefix_map[222]``
-       SI), open (run top-17: 3 of 10)
+     - passes on the routed tile (10 of 10, run tile-13 in the release
+       run's ``make signoff``). On the final top of the release run, run top-19, it fails
+       3 of 10: one is sign-off's setup miss, there fresh too (running to
+       parked -15.0 ps at SS), and two are aging's own, running to parked
+       hold going from +9.0 ps fresh to -4.9 ps aged at SS
+       (``u_adapt.level_candidate[79]`` D) and from +6.5 to -5.6 ps at FF
+       (``u_state_loop.tile_state[14]`` SI), open (run top-18: 2 of 10;
+       run top-17: 3 of 10)
    * - S3
      - Samples that change while ``ffe_valid`` is low (noise on an unused
        lane) reach the slicers through the ungated input register, so every

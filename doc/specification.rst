@@ -14,6 +14,13 @@ The ports, the register map, the test data register and the resets are in
 :doc:`interface`. This document gives the function, the arithmetic, the
 pipeline, and the floorplan, clocking and power plan with their sizes.
 
+Release 1.0 is commit 98df079 (tag ``v1.0``), built and checked by its
+release run, run top-19 (``make signoff`` from a clean clone of that
+commit, runs/top-route.rst); it is not signed off at the top, and
+:doc:`integration` ("Release 1.0") lists what integration must allow for.
+The function described here is that of release 1.0; what changed after it
+is in the flow and the checks only.
+
 Sizes
 -----
 

@@ -363,6 +363,41 @@ taps included.
      - 0
      - 5,635.8
      - 53.6%
+   * - tile-13
+     - erft_tile
+     - GDS after its ECO, in the release run's ``make signoff`` (a clean
+       clone of v1.0); tile-11's figures again, whole sign-off run passes
+     - +13.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 4,295.2
+     - 52.0%
+   * - top-19
+     - erft_dfe
+     - release run: GDS after its ECO in two func rounds, ``make signoff``
+       from a clean clone of v1.0 (commit 98df079), whole sign-off run open
+       on slack, clocks and sdc
+     - -15.0
+     - -17.9
+     - +4.1 (func, FF), -79.2 (shift, SS)
+     - 0
+     - 0
+     - 5,634.3
+     - 53.6%
+   * - top-20
+     - erft_dfe
+     - tree stage only, with the flow reading sign-off's view of the clock
+       gates (commit 6e598d1), flow's figures on scaled global-route wires
+       after the routed balance; stopped there
+     - +28.0
+     - not read
+     - -32.7 (func, SS, before global routing's repair)
+     - not run
+     - not run
+     - not read
+     - not read
 
 Records
 -------

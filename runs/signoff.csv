@@ -7,19 +7,19 @@ erft_dfe,bench_latency_cycles,13
 erft_dfe,bench_symbols_per_cycle,48
 erft_dfe,bench_workload_end_ns,1879.29
 erft_dfe,bench_workload_start_ns,417.306
-erft_dfe,cell_area_um2,5635.77
+erft_dfe,cell_area_um2,5634.3
 erft_dfe,core_area_um2,151997
 erft_dfe,die_area_um2,153839
 erft_dfe,excepted_endpoints,1524
 erft_dfe,exceptions,28
-erft_dfe,hold_slack_ns,-0.079986
-erft_dfe,max_delays_ns,11.5963
+erft_dfe,hold_slack_ns,-0.079153
+erft_dfe,max_delays_ns,11.5966
 erft_dfe,period_ns,0.94118
-erft_dfe,power_mw,36.5109
-erft_dfe,setup_slack_ns,-0.014257
+erft_dfe,power_mw,36.5108
+erft_dfe,setup_slack_ns,-0.014952
 erft_dfe,synth_cells,33715
 erft_dfe,timed_endpoints,36208
-erft_dfe,wire_length_um,789775
+erft_dfe,wire_length_um,790063
 erft_tile,bench_idle_end_ns,1986.68
 erft_tile,bench_idle_start_ns,102.678
 erft_tile,bench_latency_cycles,13
