@@ -361,7 +361,17 @@ run on the layout it started from:
      - -79.2 / -43.3 / -40.5 ps (8, 21, 348 endpoints)
      - -43.6 / -34.5 / -40.5 ps (4, 17, 317 endpoints)
 
-Setup in func and mbist stays at -14.9 ps. The AXI registers' paths into the
+The run ended
+
+::
+
+   PASS  electrical   25 of 25 items passed, 243 s
+   OPEN  slack        88 of 96 items passed, 243 s
+   OPEN  clocks       26 of 32 items passed, 584 s
+   SIGNOFF PARTIAL erft_dfe (not signed off): 1 passed; open: slack, clocks; not run: lock, design, ...
+
+with port-register skew unchanged (89.3 ps at SS). Setup in func and mbist
+stays at -14.9 ps. The AXI registers' paths into the
 TDR and into group 0 no longer miss. What is left starts at a scan input
 into a gated register (``scan_in[8]`` into ``u_capture.stage1_data[3]`` SI,
 -43.6 ps at SS; the flow's timer on sign-off's reading of the gates had put
