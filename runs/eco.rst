@@ -383,3 +383,34 @@ both behind clock gates that the flow's repairs did not see (runs/top-route.rst,
 not the release's and has no whole sign-off run; the session stays out of
 ``make signoff`` until a run with the flow's new reading of the gates has
 shown what the tree stage's repairs leave to it.
+
+A capture session after it, on sign-off's reading of the gates
+---------------------------------------------------------------
+
+The capture session of flow/top.mk (hold margin 20 ps, capture
+constraints, no slew or setup repair) was then run once by hand on that
+layout (``eco_tc/5_route.odb``) in the same clone, whose flow reads the
+sequential cells through flow/common/icg_libs.sh, at 8 threads beside a CI
+run, and written as a variant of its own (``eco_tc2``) with the func
+constraints, then finished and streamed out. On its own extraction it read
+capture hold at -42.2 ps (SS) and -37.9 ps (FF), found 808 endpoints under
+the margin (``RSZ-0064``: not all repaired within it) and put in 1,020 cells
+(2,006 nets routed again). Its route converged with no restart in about
+an hour: 6,013, 3,539, 56, 13, 10, 10, then 0 markers (31.4 GB at its
+peak), and it read +17.0 / +12.4 ps after. Sign-off's slack group on that
+layout (``--only slack``, its own ``--out``):
+
+::
+
+   OPEN  slack        92 of 96 items passed, 300 s
+   fail setup/func/SS: -0.45953 ns (at least 0), g_tile[3].u_tile/stat_level[16] to u_adapt.g_total[3].term[34]$_DFF_P_/D; 81 of 8816 endpoints miss, by 9.168 ns in all
+   fail setup/func/TT: -0.006409 ns (at least 0), g_tile[3].u_tile/stat_level[16] to u_adapt.g_total[3].term[34]$_DFF_P_/D; 2 of 8816 endpoints miss, by 0.008456 ns in all
+
+and the same two for mbist. Every hold item in shift and capture passes, at
+every corner, and func hold passes; but the delay cells that the capture
+hold of the tile-to-sum paths needed at FF cost those paths 445 ps of func
+setup at SS. Closing the third cause by data-path delay is therefore not a
+cure: those paths are setup-critical in func, and in capture they need the
+groups' test clocks balanced against group 0 (and the 20 ps pin-skew
+allowance) on the clock side instead. Neither layout of this section is the
+release's, and neither session is part of ``make signoff``.

@@ -76,7 +76,12 @@ no `make signoff` has run through yet:
   registers' clock in the test modes only (`flow/erft_dfe/test_clock.tcl`).
   Run once by hand on the release run's func database, it routed clean and
   took sign-off's shift hold from -79.2 to -43.6 ps at SS (runs/eco.rst, "The
-  AXI test clock as an ECO session"); that layout is not the release's.
+  AXI test clock as an ECO session"); that layout is not the release's. A
+  capture session after it, on sign-off's reading of the gates, routed
+  clean and closed every shift and capture hold item in sign-off, but its
+  delay cells on the tile-to-sum paths took func setup at SS to -459.5 ps,
+  so those paths need the capture clocks balanced across the groups, not
+  data-path delay (runs/eco.rst).
 
 ## Targets and measured results
 
