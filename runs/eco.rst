@@ -408,7 +408,7 @@ layout (``--only slack``, its own ``--out``):
 
 and the same two for mbist. Every hold item in shift and capture passes, at
 every corner, and func hold passes; but the delay cells that the capture
-hold of the tile-to-sum paths needed at FF cost those paths 445 ps of func
+hold of the tile-to-sum paths needed at FF cost those paths at least 445 ps of func
 setup at SS. Closing the third cause by data-path delay is therefore not a
 cure: those paths are setup-critical in func, and in capture they need the
 groups' test clocks balanced against group 0 (and the 20 ps pin-skew
