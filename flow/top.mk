@@ -36,8 +36,10 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The sequential cells' Liberty files as sign-off reads their clock gates
 # (flow/common/icg_libs.sh), written before any rule runs and rewritten only
-# where their content changes; flow/erft_dfe/config.mk reads them in place of
-# the kit's.
+# where their content changes. The flow reads them in place of the kit's only
+# with TOP_ICG_VIEW=signoff, which no routed layout has been built with yet;
+# by default it reads the kit's files, as release 1.0 did.
+TOP_ICG_VIEW ?= kit
 TOP_ICG_LIB_DIR := $(TOP_BUILD)/lib_icg
 TOP_ICG_SOURCES := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_*.lib))
 TOP_ICG_LIBS := $(shell flow/common/icg_libs.sh $(TOP_ICG_LIB_DIR) $(TOP_ICG_SOURCES) || echo FAILED)
@@ -51,7 +53,8 @@ endif
 # The flow and own sessions with a given set of tile libraries: $(1) slow,
 # $(2) fast, $(3) typical
 top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TOP_ICG_LIB_DIR=$(TOP_ICG_LIB_DIR) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
+  TOP_ICG_LIB_DIR=$(if $(filter signoff,$(TOP_ICG_VIEW)),$(TOP_ICG_LIB_DIR)) \
   TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(1) TILE_LIB_FAST=$(2) \
   TILE_GDS=$(TILE_GDS) TILE_LATENCY=$(TILE_ABSTRACT)/erft_tile_slow.latency \
   VERILOG_FILES="$(TOP_VERILOG)" DONT_USE_CELLS="$(TOP_DONT_USE)"

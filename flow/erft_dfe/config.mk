@@ -35,12 +35,12 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
 # Timing repair at both corners
-# The sequential cells' files are read as sign-off reads their clock gates:
-# flow/common/icg_libs.sh writes copies into TOP_ICG_LIB_DIR (flow/top.mk)
-# whose ICG cells pass the clock where SE is held at 1, as in shift and
-# capture. With the kit's files the test-mode repairs left every register
-# behind a gate untimed (runs/top-route.rst, "Causes of the test-mode hold
-# misses, read on run top-18").
+# With TOP_ICG_LIB_DIR set (TOP_ICG_VIEW=signoff in flow/top.mk), the
+# sequential cells' files are read as sign-off reads their clock gates, whose
+# ICG cells pass the clock where SE is held at 1, as in shift and capture.
+# With the kit's files the test-mode repairs leave every register behind a
+# gate untimed (runs/top-route.rst, "Causes of the test-mode hold misses,
+# read on run top-18").
 erft_icg_libs = $(foreach lib,$(1),$(if $(and $(TOP_ICG_LIB_DIR),$(findstring _SEQ_,$(notdir $(lib)))),$(TOP_ICG_LIB_DIR)/$(notdir $(lib)),$(lib)))
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(call erft_icg_libs,$(WC_NLDM_LIB_FILES)) $(TILE_LIB_SLOW) $(SRAM_LIBS)
