@@ -64,9 +64,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
 
+# Power and IR on the workload's traffic alone, without its start-up and
+# read-back
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # Functional ports in the test modes
 # The tester drives and strobes them against the test clocks with the scan

@@ -71,6 +71,14 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Power and IR on the workload's traffic alone, without its start-up and
+# read-back
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # Scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
