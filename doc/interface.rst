@@ -314,7 +314,7 @@ Registers live on axi_clk unless the table says the core domain holds them.
    * - 0x1000 to 0x4FFF
      - capture window
      - RO
-     - word j (0 to 255), lane l (0 to 11) at 0x1000 + 64j + 4l: bits ``[32l+31:32l]`` of the captured 384-bit word. Lanes 12 to 15 answer DECERR
+     - word j (0 to 255), lane l (0 to 11) at 0x1000 + 64j + 4l: bits ``[32l+31:32l]`` of the captured 384-bit word. Lanes 12 to 15 are unmapped and always answer DECERR
    * - 0x8000 to 0x8FFF
      - histogram window
      - RO
@@ -336,7 +336,7 @@ words, and busy stays set until the last one is written. Done is then set and
 armed cleared. A trigger while not armed or busy does nothing.
 
 Histogram. Writing ``CLEAR`` zeroes both banks, which takes 256 core_clk cycles
-while ``clearing`` reads 1. Monitor updates that arrive during a clear are
+while ``clearing`` reads 1. A ``CLEAR`` written during a clear restarts it. Monitor updates that arrive during a clear are
 dropped. After power-up and after a BIST run the macros hold arbitrary data, so
 software clears them before use. ``MON_EN`` starts and stops counting. Words
 whose error stage lies within a few cycles of the change may or may not be
@@ -389,8 +389,9 @@ the strobes, which act on a rising edge of TCK only while ``tdr_sel`` is high.
 ``DONE`` is the engine's done flag. ``PASS`` is 1 when no macro failed and
 ``FAIL[m]`` marks macro m (0 to 2 the capture macros, 3 and 4 the histogram
 banks); both read 0 until DONE is set. Clearing ``START`` returns the macros to
-the functional logic and clears DONE, PASS and FAIL. A run takes about 2,600
-core_clk cycles.
+the functional logic and clears DONE, PASS and FAIL. A core reset stops a run,
+and while ``START`` stays set the run starts again from the beginning when the
+reset ends. A run takes about 2,600 core_clk cycles.
 
 Resets
 ------
@@ -416,7 +417,7 @@ its core-side synchronizer, because TCK may be stopped, and releases on TCK.
      - the AXI slave and the registers held on axi_clk
    * - ``tdr_rst_n``
      - 4 test_clk0 cycles if TCK runs, otherwise any length
-     - START (at once) and the TDR shift register; release takes two TCK edges
+     - START (at once) and the TDR shift register; release takes two TCK edges, and the strobes act from the third rising edge of TCK after ``tdr_rst_n`` rises
 
 While ``core_rst_n`` is low, ``ffe_valid`` is ignored. Counting the first
 core_clk edge that samples ``core_rst_n`` high as edge 0, ``ffe_valid`` is

@@ -150,6 +150,8 @@ for its six samples per word:
      - sgn(e), over the samples with d = k
 
 An epoch is 2^EPOCH_LOG2 valid words (EPOCH_LOG2 from 4 to 12, reset value 8).
+A new EPOCH_LOG2 applies to the epoch in progress, which ends with the next
+word that brings its count to a multiple of the new length.
 Each tile counts the valid words that reach its error stage while
 ``lms_enable`` is high. Its counter and sums are cleared while ``lms_enable`` is
 low, so the first epoch starts with the first valid word after adaptation is
