@@ -154,17 +154,20 @@ module erft_dfe_tb;
     end
   end
 
-  // TCK on test_clk[0], 5 ns, only while a run asks for it
+  // TCK on test_clk[0], 5 ns unless a run slows it, only while a run asks for it
+  localparam real TCK_HALF_NS = 2.5;
+  localparam real TCK_SLOW_HALF_NS = 11.5;
   bit tck_running = 1'b0;
+  real tck_half_ns = TCK_HALF_NS;
   int unsigned tck_edges = 0;
 
   initial begin
     forever begin
       wait (tck_running);
-      #2.5;
+      #(tck_half_ns);
       test_clk[0] = 1'b1;
       tck_edges = tck_edges + 1;
-      #2.5;
+      #(tck_half_ns);
       test_clk[0] = 1'b0;
     end
   end
@@ -1510,10 +1513,22 @@ module erft_dfe_tb;
     tdr_deselect();
   endtask
 
+  // Shifts in START = 0 and updates at TCK edge n, then passes Select-DR-Scan
+  // at edge n + 1 and captures at edge n + 2, the earliest capture 1149.1 allows
+  task automatic serve_tdr_clear_read(output logic [7:0] captured);
+    bit tdo;
+    for (int j = 0; j < 8; j++) tdr_cycle(1'b0, 1'b1, 1'b0, 1'b0, tdo);
+    tdr_idle(1);
+    tdr_cycle(1'b0, 1'b0, 1'b1, 1'b0, tdo);
+    tdr_idle(1);
+    serve_tdr_read(captured);
+  endtask
+
   // TDR accesses, served in order by one process
   localparam int TDR_READ = 0;
   localparam int TDR_WRITE = 1;
   localparam int TDR_IDLE = 2;
+  localparam int TDR_CLEAR_READ = 3;
 
   int tdr_queue[$];
   int tdr_tickets = 0;
@@ -1531,6 +1546,7 @@ module erft_dfe_tb;
         case (request & 3)
           TDR_READ: serve_tdr_read(captured);
           TDR_WRITE: serve_tdr_write(request[2], request[3]);
+          TDR_CLEAR_READ: serve_tdr_clear_read(captured);
           default: tdr_idle(request >> 4);
         endcase
         tdr_results[tdr_served] = captured;
@@ -1572,6 +1588,37 @@ module erft_dfe_tb;
     tdr_read(captured);
     if (captured != expected) begin
       report_error($sformatf("%s: TDR captured %b, expected %b", what, captured, expected));
+    end
+  endtask
+
+  // Polls until the BIST shows its result
+  task automatic await_bist(logic [7:0] expected, string what);
+    logic [7:0] captured;
+    int unsigned start = cycle;
+    forever begin
+      wait_cycles(400);
+      tdr_read(captured);
+      if (captured == expected) return;
+      if (captured != 8'b0000_0001) begin
+        report_error($sformatf("%s: BIST status %b, expected running (00000001) or %b", what, captured, expected));
+        return;
+      end
+      if (cycle - start > 8000) begin
+        report_error($sformatf("%s: BIST never set DONE", what));
+        return;
+      end
+    end
+  endtask
+
+  // Clears START after a finished run and captures two TCK edges after the
+  // update. The status may still be the old result with START cleared, or all
+  // zeros, but never DONE without PASS or a FAIL bit.
+  task automatic tdr_clear_check(logic [7:0] result, string what);
+    logic [7:0] captured;
+    tdr_call(TDR_CLEAR_READ, captured);
+    if (captured != 8'h00 && captured != (result & ~8'h01)) begin
+      report_error($sformatf("TDR capture after the clearing update, %s, TCK %0.1f ns: captured %b, expected 00000000 or %b",
+                             what, 2.0 * tck_half_ns, captured, result & ~8'h01));
     end
   endtask
 
@@ -1657,6 +1704,109 @@ module erft_dfe_tb;
     end
   endfunction
 
+  // Reads both banks of every bin into hist_seen
+  int unsigned hist_seen[BINS][4];
+
+  task automatic read_whole_histogram();
+    axi_result_t result;
+    int unsigned read_hits[2] = '{0, 0};
+    for (int bin = 0; bin < BINS; bin++) begin
+      for (int k = 0; k < 4; k++) hist_seen[bin][k] = 0;
+      for (int half = 0; half < 2; half++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          axi_read(histogram_address(bank, bin, half), result);
+          if (result.response != OKAY) begin
+            report_error($sformatf("histogram bank %0d bin %0d half %0d answered %b", bank, bin, half,
+                                   result.response));
+          end
+          for (int k = 0; k < 2; k++) begin
+            hist_seen[bin][2*half + k] += result.data[16*k +: 16];
+            read_hits[bank] += result.data[16*k +: 16];
+          end
+        end
+      end
+    end
+    hits_read_back = read_hits;
+    check_bank_enables();
+  endtask
+
+  // Monitor tap moved by one CTRL write while words flow. Samples 8, 13 and
+  // 14 and the rest fall in four different bins, so a count of a sample that
+  // neither setting selects shows. Each word is counted under the old
+  // settings or under the new ones, and with MON_EN low before the write the
+  // old settings count nothing.
+  localparam int SWITCH_WORDS = 96;
+
+  task automatic monitor_switch_case(logic [31:0] first_ctrl, logic [31:0] second_ctrl, string name);
+    logic [383:0] word;
+    logic [95:0] decisions;
+    int state = 0;
+    int taps[2] = '{int'(first_ctrl[13:8]), int'(second_ctrl[13:8])};
+    int tap_bins[2];
+    int symbols[2];
+    int unsigned counts[2];
+    bit allowed;
+
+    for (int n = 0; n < SAMPLES; n++) word[8*n +: 8] = 8'd60;
+    word[8*8 +: 8] = 8'(-100);
+    word[8*13 +: 8] = 8'd110;
+    word[8*14 +: 8] = 8'd20;
+    decisions = serial_word(word, cur_set, state);
+    for (int i = 0; i < 2; i++) begin
+      tap_bins[i] = monitor_bin(error_value(word, decisions, 0, cur_set, taps[i]));
+      symbols[i] = int'(decisions[2*taps[i] +: 2]);
+    end
+
+    clear_histogram();
+    write_register(ADDR_CTRL, first_ctrl);
+    wait_cycles(CONTROL_SETTLE);
+    fork
+      constant_traffic(word, SWITCH_WORDS);
+      begin
+        wait_cycles(SWITCH_WORDS / 3);
+        write_register(ADDR_CTRL, second_ctrl);
+      end
+    join
+    drain();
+    write_register(ADDR_CTRL, second_ctrl & ~32'h2);
+    wait_cycles(CONTROL_SETTLE);
+    read_whole_histogram();
+
+    for (int i = 0; i < 2; i++) counts[i] = hist_seen[tap_bins[i]][symbols[i]];
+    for (int bin = 0; bin < BINS; bin++) begin
+      for (int k = 0; k < 4; k++) begin
+        allowed = (bin == tap_bins[1] && k == symbols[1]) || (first_ctrl[1] && bin == tap_bins[0] && k == symbols[0]);
+        if (hist_seen[bin][k] != 0 && !allowed) begin
+          report_error($sformatf("monitor switch %s: bin %0d decision %0d counts %0d, but only sample %0d (bin %0d decision %0d)%s may count",
+                                 name, bin, k, hist_seen[bin][k], taps[1], tap_bins[1], symbols[1],
+                                 first_ctrl[1] ? $sformatf(" and sample %0d (bin %0d decision %0d)", taps[0], tap_bins[0], symbols[0]) : ""));
+        end
+      end
+    end
+    if (first_ctrl[1]) begin
+      if (counts[0] + counts[1] != SWITCH_WORDS) begin
+        report_error($sformatf("monitor switch %s: samples %0d and %0d count %0d and %0d words, expected %0d together",
+                               name, taps[0], taps[1], counts[0], counts[1], SWITCH_WORDS));
+      end
+      if (counts[0] == 0 || counts[1] == 0) report_error($sformatf("bench: the CTRL write of %s fell outside the words", name));
+    end else begin
+      if (counts[1] == 0 || counts[1] > SWITCH_WORDS) begin
+        report_error($sformatf("monitor switch %s: sample %0d counts %0d of %0d words", name, taps[1], counts[1], SWITCH_WORDS));
+      end
+    end
+    $display("NOTE monitor switch %s: %0d and %0d of %0d words counted on samples %0d and %0d", name, counts[0], counts[1],
+             SWITCH_WORDS, taps[0], taps[1]);
+  endtask
+
+  task automatic check_monitor_switch();
+    write_coefficients(COEF_RESET);
+    wait_cycles(COEF_WRITE_CYCLES + 4);
+    settle_coefficients();
+    monitor_switch_case(32'h0802, 32'h0D02, "from tile 1 to tile 2");
+    monitor_switch_case(32'h0800, 32'h0D02, "from tile 1 to tile 2 as MON_EN rises");
+    monitor_switch_case(32'h0E00, 32'h0D02, "within tile 2 as MON_EN rises");
+  endtask
+
   // Workload: sustained traffic with adaptation, capture and monitor, from the model's vectors
   task automatic run_workload();
     int unsigned cycles;
@@ -1695,6 +1845,8 @@ module erft_dfe_tb;
     if (delivered != words) report_error($sformatf("%0d of %0d words delivered", delivered, words));
     $display("FIGURE symbols_per_cycle %0.3f", real'(delivered * SAMPLES) / real'(span));
     $display("FIGURE latency_cycles %0d", first_output_cycle - first_drive_cycle);
+
+    check_monitor_switch();
   endtask
 
   // Idle: a long window with no valid samples, then wake-up bursts from known samples
@@ -2063,6 +2215,147 @@ module erft_dfe_tb;
     end
     check_capture_window(64);
     check_histogram(64);
+
+    check_withdrawn_transfers();
+  endtask
+
+  // Transfers that the master withdraws at an AXI reset (AMBA AXI4, A3.1.2).
+  // VALID rises after an axi_clk edge, and axi_rst_n falls `offset` core_clk
+  // cycles later, with VALID dropped at once. Only a transfer whose VALID and
+  // READY were both high at one edge may act or answer.
+  localparam int WITHDRAW_CLEAR = 0;
+  localparam int WITHDRAW_CAPTURE = 1;
+  localparam int WITHDRAW_COEF = 2;
+  localparam int WITHDRAW_READ = 3;
+  localparam int WITHDRAW_LAST = 7;
+
+  int withdrawn_cases = 0;
+  int withdrawn_ready = 0;
+  int withdrawn_taken = 0;
+
+  task automatic withdrawn_case(int kind, int offset);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit taken = 1'b0;
+    bit answered = 1'b0;
+    bit ready_late = 1'b0;
+    bit watching = 1'b1;
+    string name;
+
+    case (kind)
+      WITHDRAW_CLEAR: name = "write of CLEAR to HISTOGRAM";
+      WITHDRAW_CAPTURE: name = "write of ARM|TRIGGER to CAPTURE";
+      WITHDRAW_COEF: name = "write to COEF_H";
+      default: name = "read of COEF_H";
+    endcase
+    name = $sformatf("withdrawn %s, axi_rst_n falling %0d cycles after VALID", name, offset);
+    if (kind == WITHDRAW_CAPTURE) read_register(ADDR_CAPTURE, old_value);
+    if (kind == WITHDRAW_COEF) read_register(ADDR_COEF_H, old_value);
+    data = {16'h0, ~cur_set.coef_h};
+
+    drive_slot();
+    case (kind)
+      WITHDRAW_CLEAR: begin
+        s_axi_awaddr = ADDR_HISTOGRAM;
+        s_axi_wdata = 32'h1;
+      end
+      WITHDRAW_CAPTURE: begin
+        s_axi_awaddr = ADDR_CAPTURE;
+        s_axi_wdata = 32'h3;
+      end
+      WITHDRAW_COEF: begin
+        s_axi_awaddr = ADDR_COEF_H;
+        s_axi_wdata = data;
+      end
+      default: s_axi_araddr = ADDR_COEF_H;
+    endcase
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = kind != WITHDRAW_READ;
+    s_axi_wvalid = kind != WITHDRAW_READ;
+    s_axi_arvalid = kind == WITHDRAW_READ;
+    fork
+      begin
+        wait_cycles(offset);
+        request_resets(RESET_AXI);
+        @(negedge axi_rst_n);
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        wait_resets_done();
+        wait_cycles(24);
+        watching = 1'b0;
+      end
+      while (watching) begin
+        @(negedge core_clk);
+        if (!axi_clk && ((s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)
+                         || (s_axi_arvalid && s_axi_arready))) taken = 1'b1;
+        if (!taken && (s_axi_awready || s_axi_wready || s_axi_arready) && !s_axi_awvalid && !s_axi_arvalid) begin
+          ready_late = 1'b1;
+        end
+        if (s_axi_bvalid || s_axi_rvalid) answered = 1'b1;
+      end
+    join
+    withdrawn_cases++;
+    if (taken) withdrawn_taken++;
+    if (ready_late) withdrawn_ready++;
+    if (answered && !taken) report_error($sformatf("%s: the slave answered with %s", name, kind == WITHDRAW_READ ? "RVALID" : "BVALID"));
+
+    // What the transfer changed, read by ordinary transfers
+    case (kind)
+      WITHDRAW_CLEAR: begin
+        read_register(ADDR_HISTOGRAM, new_value);
+        if (new_value[0] && !taken) report_error($sformatf("%s: the histogram is clearing", name));
+        if (new_value[0]) begin
+          poll_register(ADDR_HISTOGRAM, 32'h1, 32'h0, CLEAR_CYCLES + 64, "histogram clear");
+          clear_hist_expected();
+        end
+      end
+      WITHDRAW_CAPTURE: begin
+        wait_cycles(CONTROL_SETTLE);
+        read_register(ADDR_CAPTURE, new_value);
+        if (new_value != old_value && !taken) report_error($sformatf("%s: CAPTURE read %h, and %h before", name, new_value, old_value));
+        if (new_value[1]) begin
+          random_traffic(100);
+          poll_register(ADDR_CAPTURE, 32'h7, 32'h4, 2 * CAPTURE_WORDS, "capture done");
+          traffic_mode = TRAFFIC_OFF;
+          drain();
+        end
+      end
+      WITHDRAW_COEF: begin
+        wait_cycles(COEF_WRITE_CYCLES);
+        read_register(ADDR_COEF_H, new_value);
+        if (new_value != old_value && !taken) report_error($sformatf("%s: COEF_H read %h, and %h before", name, new_value, old_value));
+        cur_set.coef_h = new_value[15:0];
+      end
+      default: ;
+    endcase
+    if (trace) $display("TRACE %s: taken %b, READY after the withdrawal %b, answered %b", name, taken, ready_late, answered);
+  endtask
+
+  task automatic check_withdrawn_transfers();
+    drain();
+    wait_cycles(COEF_WRITE_CYCLES);
+    settle_coefficients();
+    for (int kind = WITHDRAW_CLEAR; kind <= WITHDRAW_READ; kind++) begin
+      for (int offset = 0; offset <= WITHDRAW_LAST; offset++) withdrawn_case(kind, offset);
+    end
+    $display("NOTE %0d transfers met an AXI reset: %0d were taken before it, and in %0d READY rose after VALID was withdrawn",
+             withdrawn_cases, withdrawn_taken, withdrawn_ready);
+    if (withdrawn_ready == 0) report_error("bench: no withdrawn transfer met a READY");
+
+    // Ordinary transfers after them
+    check_axi_registers();
+    check_coefficients();
+    write_register(ADDR_COEF_H, 32'h0000_0C1A);
+    wait_cycles(COEF_WRITE_CYCLES + 4);
+    check_coefficients();
+    clear_histogram();
+    check_histogram(64);
+    arm_capture();
+    random_traffic(100);
+    wait_capture_done();
+    check_capture_window(64);
   endtask
 
   task automatic run_reset_all();
@@ -2668,6 +2961,136 @@ module erft_dfe_tb;
     write_register(ADDR_CTRL, 32'd30 << 8);
     poll_register(ADDR_HISTOGRAM, 32'h1, 32'h0, CLEAR_CYCLES + 64, "histogram clear");
     check_histogram(8);
+
+    check_capture_end();
+  endtask
+
+  // One write driven on the pins from a drive slot, address and data together
+  // with BREADY high, so that its timing against the words is fixed
+  task automatic pin_write(logic [15:0] address, logic [31:0] data, output logic [1:0] response);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    int unsigned start = cycle;
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    forever begin
+      sample_slot();
+      if (s_axi_awvalid && s_axi_awready) address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1'b1;
+      if (s_axi_bvalid && s_axi_bready) begin
+        response = s_axi_bresp;
+        break;
+      end
+      drive_slot();
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done) s_axi_wvalid = 1'b0;
+      if (cycle - start > AXI_TIMEOUT) begin
+        report_error($sformatf("AXI write of %h to %h on the pins hangs", data, address));
+        finish_run();
+      end
+    end
+    drive_slot();
+    s_axi_bready = 1'b0;
+  endtask
+
+  // A second CAPTURE write swept across the end of a capture of 256 words in
+  // consecutive cycles. The write goes out at a fixed drive slot and the words
+  // start `offset` cycles earlier for each step, so its action in the core
+  // domain meets every cycle around the edge that writes the last word.
+  // END_ALIGN puts that edge within a few offsets of 0.
+  localparam int END_SWEEP = 15;
+  localparam int END_ALIGN = 253;
+
+  int end_before[4] = '{0, 0, 0, 0};
+  int end_after[4] = '{0, 0, 0, 0};
+
+  task automatic capture_end_case(logic [31:0] command, int offset);
+    logic [31:0] status;
+    logic [1:0] response;
+    axi_result_t result;
+    int unsigned write_start;
+    int unsigned word_start;
+    bit allowed;
+    string name = $sformatf("capture end: second CAPTURE write of %0h at sweep offset %0d", command, offset);
+
+    drain();
+    write_register(ADDR_CAPTURE, 32'h3);
+    wait_cycles(CONTROL_SETTLE);
+    write_start = cycle + CAPTURE_WORDS + 2 * END_SWEEP + 4;
+    if (!axi_clk) write_start++;
+    word_start = write_start - END_ALIGN - offset;
+    fork
+      begin
+        while (cycle < word_start - 1) @(negedge core_clk);
+        capture_count = 0;
+        capture_tracking = 1'b1;
+        random_traffic(100);
+        while (capture_count < CAPTURE_WORDS) @(negedge core_clk);
+        traffic_mode = TRAFFIC_OFF;
+        capture_tracking = 1'b0;
+      end
+      begin
+        while (cycle < write_start) @(negedge core_clk);
+        pin_write(ADDR_CAPTURE, command, response);
+        if (response != OKAY) report_error($sformatf("%s answered %b", name, response));
+      end
+    join
+    drain();
+    wait_cycles(CONTROL_SETTLE);
+    read_register(ADDR_CAPTURE, status);
+
+    case (command)
+      32'h3: allowed = status == 32'h4 || status == 32'h3;
+      32'h1: allowed = status == 32'h4 || status == 32'h1;
+      default: allowed = status == 32'h4;
+    endcase
+    if (!allowed) begin
+      report_error($sformatf("%s: CAPTURE read %h, expected %s", name, status,
+                             command == 32'h3 ? "4 or 3" : (command == 32'h1 ? "4 or 1" : "4")));
+    end
+    if (status == 32'h4) end_before[command]++;
+    else if (allowed) end_after[command]++;
+    if (trace) $display("TRACE %s: CAPTURE read %h", name, status);
+
+    // A capture started after the end takes the next 256 words
+    if (status[1]) begin
+      capture_count = 0;
+      capture_tracking = 1'b1;
+      random_traffic(100);
+      while (capture_count < CAPTURE_WORDS) @(negedge core_clk);
+      traffic_mode = TRAFFIC_OFF;
+      capture_tracking = 1'b0;
+      drain();
+      wait_cycles(CONTROL_SETTLE);
+      read_register(ADDR_CAPTURE, status);
+      if (status != 32'h4) begin
+        report_error($sformatf("%s: the capture it started reads %h after 256 more words, expected done (4)", name, status));
+      end else begin
+        for (int j = 0; j < CAPTURE_WORDS; j += CAPTURE_WORDS - 1) begin
+          axi_read(ADDR_CAPTURE_WINDOW + 16'(64 * j + 4 * (j % 12)), result);
+          if (result.response != OKAY || result.data != capture_expected[j][32*(j%12) +: 32]) begin
+            report_error($sformatf("%s: word %0d of the capture it started read %h (response %b), expected %h", name, j,
+                                   result.data, result.response, capture_expected[j][32*(j%12) +: 32]));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic check_capture_end();
+    logic [31:0] commands[3] = '{32'h3, 32'h1, 32'h2};
+    foreach (commands[c]) begin
+      for (int offset = -END_SWEEP; offset <= END_SWEEP; offset++) capture_end_case(commands[c], offset);
+    end
+    $display("NOTE capture end sweep: ARM|TRIGGER landed before the end %0d times and after it %0d times, ARM %0d and %0d times, TRIGGER %0d times with done",
+             end_before[3], end_after[3], end_before[1], end_after[1], end_before[2]);
+    if (end_before[3] == 0 || end_after[3] == 0 || end_before[1] == 0 || end_after[1] == 0) begin
+      report_error("bench: the capture end sweep did not reach both sides of the end");
+    end
   endtask
 
   // Writes to ID, to both windows and to unmapped addresses, at every
@@ -2866,6 +3289,50 @@ module erft_dfe_tb;
     drain();
     wait_cycles(COEF_WRITE_CYCLES);
     check_coefficients();
+
+    check_level_collision();
+  endtask
+
+  // L2 and L3 both step to the clamp at 127 while L0 steps down, so the new
+  // levels are not strictly ordered. L2 and L3 keep their values and L0 still
+  // takes its step, 8 codes down in every epoch of 16 words. The decisions
+  // stay 0, 2 and 3 throughout, so the scoreboard's set still slices them.
+  localparam logic [31:0] COLLISION_LEVELS = 32'h7D78_F6EC;
+  localparam int COLLISION_EPOCHS = 3;
+
+  task automatic check_level_collision();
+    logic [383:0] word;
+    logic [31:0] seen;
+    logic [31:0] expected;
+    for (int n = 0; n < SAMPLES; n++) word[8*n +: 8] = n % 3 == 0 ? 8'(-100) : (n % 3 == 1 ? 8'd121 : 8'd127);
+
+    write_register(ADDR_CTRL, 32'h0);
+    write_register(ADDR_EPOCH, 32'h4);
+    write_register(ADDR_STEP, 32'h0800);
+    write_register(ADDR_TAP_LIMIT, TAP_LIMIT_RESET);
+    write_coefficients('{coef_h: 16'h0, coef_l: COLLISION_LEVELS});
+    wait_cycles(COEF_WRITE_CYCLES + 4);
+    settle_coefficients();
+    write_register(ADDR_CTRL, 32'h1);
+    wait_cycles(CONTROL_SETTLE);
+
+    for (int round = 1; round <= 2; round++) begin
+      constant_traffic(word, COLLISION_EPOCHS * 16);
+      drain();
+      wait_cycles(UPDATE_SETTLE);
+      read_register(ADDR_COEF_L, seen);
+      expected = {COLLISION_LEVELS[31:8], 8'(-20 - 8 * COLLISION_EPOCHS * round)};
+      if (seen != expected) begin
+        report_error($sformatf("level collision: COEF_L read %h after %0d epochs, expected %h (L0 %0d, L1 to L3 held)",
+                               seen, COLLISION_EPOCHS * round, expected, -20 - 8 * COLLISION_EPOCHS * round));
+      end
+    end
+
+    write_register(ADDR_CTRL, 32'h0);
+    wait_cycles(CONTROL_SETTLE);
+    cur_set = '{coef_h: 16'h0, coef_l: expected};
+    pend_active = 1'b0;
+    check_coefficients();
   endtask
 
   // MBIST through the TDR, and capture after a power-up with the TDR held in reset
@@ -2927,8 +3394,8 @@ module erft_dfe_tb;
       end
     end
 
-    // Clearing START hands the macros back
-    tdr_write_start(1'b0, 1'b1);
+    // Clearing START hands the macros back, and the status is consistent from the first capture
+    tdr_clear_check(8'b0000_0111, "after a passing run");
     wait_cycles(8);
     tdr_expect(8'b0000_0000, "after START is cleared");
     capture_and_check(23, 64);
@@ -2951,6 +3418,14 @@ module erft_dfe_tb;
     tdr_wait(3);
     tdr_expect(8'b0000_0000, "after a TDR reset during BIST");
     capture_and_check(47, 64);
+
+    // A passing run cleared at a slower TCK
+    tck_half_ns = TCK_SLOW_HALF_NS;
+    tdr_write_start(1'b1, 1'b1);
+    await_bist(8'b0000_0111, "third BIST run");
+    tdr_clear_check(8'b0000_0111, "after a passing run");
+    tdr_expect(8'b0000_0000, "after START is cleared at the slower TCK");
+    tck_half_ns = TCK_HALF_NS;
   endtask
 
   // MBIST with a stuck bit in one macro. The SRAM models and the bench both
@@ -3002,10 +3477,18 @@ module erft_dfe_tb;
       end
     end
 
-    // Clearing START clears the result
-    tdr_write_start(1'b0, 1'b1);
+    // Clearing START clears the result, which no capture shows without its FAIL bit
+    tdr_clear_check(expected, "after a failing run");
     wait_cycles(8);
     tdr_expect(8'b0000_0000, "after START is cleared");
+
+    // The same at a slower TCK
+    tck_half_ns = TCK_SLOW_HALF_NS;
+    tdr_write_start(1'b1, 1'b1);
+    await_bist(expected, "second BIST run with a stuck bit");
+    tdr_clear_check(expected, "after a failing run");
+    tdr_expect(8'b0000_0000, "after START is cleared at the slower TCK");
+    tck_half_ns = TCK_HALF_NS;
   endtask
 
   task automatic capture_and_check(int tap, int stride);
