@@ -45,19 +45,31 @@ module erft_eye_monitor
   localparam int COUNTER_WIDTH = 16;
 
   // Tap selection
-  logic             counting;
-  logic [TILES-1:0] tile_select;
+  // The tiles register monitor_select at their input and use it at their tap
+  // register one edge later. The tile select and the enable are delayed by
+  // the same two edges, so that every word is counted from the sample that
+  // one setting selects.
+  logic                  counting;
+  logic [TILES-1:0]      tile_select;
+  logic [1:0]            enable_delay;
+  logic [1:0][TILES-1:0] select_delay;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       counting <= 1'b0;
       tile_select <= '0;
+      enable_delay <= '0;
+      select_delay <= '0;
       monitor_select <= '0;
     end else begin
-      counting <= monitor_enable;
+      enable_delay[0] <= monitor_enable;
       for (int t = 0; t < TILES; t++) begin
-        tile_select[t] <= monitor_sample / 6 == 6'(t);
+        select_delay[0][t] <= monitor_sample / 6 == 6'(t);
       end
+      enable_delay[1] <= enable_delay[0];
+      select_delay[1] <= select_delay[0];
+      counting <= enable_delay[1];
+      tile_select <= select_delay[1];
       monitor_select <= 3'(monitor_sample % 6);
     end
   end
