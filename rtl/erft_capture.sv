@@ -120,11 +120,6 @@ module erft_capture
           taking <= 1'b0;
         end
       end
-      if (stage2_valid && stage2_last) begin
-        busy <= 1'b0;
-        done <= 1'b1;
-        armed <= 1'b0;
-      end
       if (arm) begin
         armed <= 1'b1;
         done <= 1'b0;
@@ -133,6 +128,14 @@ module erft_capture
         busy <= 1'b1;
         taking <= 1'b1;
         word_count <= '0;
+      end
+
+      // A command in the cycle of the last write acts wholly before the end.
+      // Its trigger is refused as busy, and the end then clears its arm.
+      if (stage2_valid && stage2_last) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+        armed <= 1'b0;
       end
     end
   end
