@@ -261,7 +261,9 @@ answers DECERR.
 Responses are OKAY (2'b00), SLVERR (2'b10) and DECERR (2'b11). Each handshake
 follows the AXI rules: the master keeps VALID and its payload until READY, and
 the slave keeps BVALID or RVALID and its payload until the master's READY. The
-address and data of a write may come in either order.
+address and data of a write may come in either order. A master that is reset
+drops VALID at once, and a request whose VALID is low at the edge at which
+READY is high is no transfer, so the slave does nothing and sends no response.
 
 Register map
 ------------

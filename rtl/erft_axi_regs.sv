@@ -1,12 +1,12 @@
 // AXI4-Lite slave and register file
 //
 // The slave serves one transaction at a time. It raises READY for one cycle
-// only after it has seen the registered VALID, so the handshake always
-// completes at the next edge, and a write waiting on either channel goes
-// before a read. Accesses to the core domain flip a toggle and hold address
-// and data until the core flips its acknowledge back, and the core reads all
-// of these registers as timed paths, because axi_clk is core_clk divided by
-// two with aligned edges.
+// only after it has seen the registered VALID, and acts a cycle after that
+// READY edge if the pin registers show VALID still high at it. A write
+// waiting on either channel goes before a read. Accesses to the core domain
+// flip a toggle and hold address and data until the core flips its
+// acknowledge back, and the core reads all of these registers as timed paths,
+// because axi_clk is core_clk divided by two with aligned edges.
 module erft_axi_regs (
   input  logic        clock,
   input  logic        axi_reset,
@@ -85,9 +85,10 @@ module erft_axi_regs (
   localparam logic [3:0] CAPTURE_INDEX = 4'h7;
   localparam logic [3:0] HISTOGRAM_INDEX = 4'h8;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     ACCEPT,
+    COMPLETE,
     WAIT_CORE,
     RESPOND
   } state_t;
@@ -134,11 +135,15 @@ module erft_axi_regs (
   logic        register_hit;
   logic        capture_hit;
   logic        histogram_hit;
+  logic        taken;
 
   assign index = request_address[5:2];
   assign register_hit = (request_address[15:6] == '0) && (index <= HISTOGRAM_INDEX);
   assign capture_hit = (request_address[15:12] >= 4'h1) && (request_address[15:12] <= 4'h4) && (request_address[5:4] != 2'b11);
   assign histogram_hit = request_address[15:12] == 4'h8;
+
+  // VALID at the READY edge, from the pin registers
+  assign taken = request_write ? aw_valid && w_valid : ar_valid;
 
   // Register read data
   logic [31:0] register_data;
@@ -227,13 +232,23 @@ module erft_axi_regs (
           end
         end
 
-        // Handshake completes at the end of this cycle
+        // READY for this cycle only
         ACCEPT: begin
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
           s_axi_arready <= 1'b0;
+          state <= COMPLETE;
+        end
+
+        // A master drops VALID at once when it is reset, so a request whose
+        // VALID was low at the READY edge is no transfer and does nothing.
+        // Acting here rather than at that edge keeps each VALID pin a plain
+        // register.
+        COMPLETE: begin
           state <= RESPOND;
-          if (request_write) begin
+          if (!taken) begin
+            state <= IDLE;
+          end else if (request_write) begin
             s_axi_bvalid <= 1'b1;
             s_axi_bresp <= OKAY;
             if (!register_hit) begin
