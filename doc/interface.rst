@@ -391,7 +391,8 @@ the strobes, which act on a rising edge of TCK only while ``tdr_sel`` is high.
 ``DONE`` is the engine's done flag. ``PASS`` is 1 when no macro failed and
 ``FAIL[m]`` marks macro m (0 to 2 the capture macros, 3 and 4 the histogram
 banks); both read 0 until DONE is set. Clearing ``START`` returns the macros to
-the functional logic and clears DONE, PASS and FAIL. A core reset stops a run,
+the functional logic and clears DONE, PASS and FAIL, which read 0 from the
+first capture after that update. A core reset stops a run,
 and while ``START`` stays set the run starts again from the beginning when the
 reset ends. A run takes about 2,600 core_clk cycles.
 

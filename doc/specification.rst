@@ -369,8 +369,13 @@ Crossings. axi_clk and core_clk have a fixed phase and nothing between them is
 synchronized. Requests from the AXI domain to the core domain use toggles whose
 data is held until the toggle returns, and every such path is timed as an
 ordinary synchronous path. The TDR (test_clk0) and the BIST engine (core_clk)
-cross through ``erft_sync`` on the start bit and on the done flag, and the pass
-and fail bits are read only while the synchronized done flag is set.
+cross through ``erft_sync`` on the start bit and on the done flag. The TDR
+captures done, pass and fail only while its own start bit and the synchronized
+done flag are both set and the engine shows a result (pass or a fail bit). The
+engine holds its result until its synchronized start bit falls, so a capture
+after an update never sees the result change. A core reset clears the result
+sooner, and a capture then reads the old result or not done, except at the
+one TCK edge that samples the clear.
 
 Tile budgets. A tile's ports are timed from the mean clock arrival at its
 registers. Inputs from the strip have an input delay of 500 ps and the samples

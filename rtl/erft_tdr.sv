@@ -3,9 +3,9 @@
 // The 8-bit register is clocked by TCK and acts on the TAP's strobes while
 // tdr_sel is high. START crosses to the core clock through a synchronizer,
 // and both are cleared asynchronously by the TDR reset, because TCK may be
-// stopped while the TAP holds its reset. DONE crosses back the same way, and
-// PASS and FAIL are sampled only while the synchronized DONE is set, when they
-// no longer change.
+// stopped while the TAP holds its reset. DONE crosses back the same way.
+// DONE, PASS and FAIL are captured only while START and the synchronized DONE
+// are both set, because the engine holds its result until it sees START fall.
 module erft_tdr (
   input  logic       test_clock,
   input  logic       core_clock,
@@ -29,6 +29,7 @@ module erft_tdr (
   logic       reset_n;
   logic       start;
   logic       done;
+  logic       result_valid;
   logic [7:0] shift_register;
 
   erft_reset_sync #(
@@ -64,12 +65,19 @@ module erft_tdr (
     .data_out (done)
   );
 
+  // The engine clears its result about three core_clk cycles after START
+  // falls or a core reset, while the synchronized DONE still reads 1 for two
+  // more TCK edges. The result is therefore qualified by START on this side,
+  // and by the result itself, which after a finished run holds PASS or a FAIL
+  // bit and is all zero once a core reset has cleared it.
+  assign result_valid = start && done && (bist_pass || (|bist_fail));
+
   // Shift register
   always_ff @(posedge test_clock) begin
     if (!reset_n) begin
       shift_register <= '0;
     end else if (select && capture) begin
-      shift_register <= {bist_fail & {5{done}}, bist_pass & done, done, start};
+      shift_register <= {bist_fail & {5{result_valid}}, bist_pass & result_valid, result_valid, start};
     end else if (select && shift) begin
       shift_register <= {data_in, shift_register[7:1]};
     end

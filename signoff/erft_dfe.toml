@@ -123,7 +123,7 @@ reason = "BIST done from core_clk to TCK through erft_sync"
 scheme = "qualified"
 from = ["u_mbist.state[3]", "u_mbist.fail"]
 to = ["u_tdr.shift_register"]
-reason = "pass and fail enter the TDR only while the synchronized done is set, when they no longer change"
+reason = "done, pass and fail enter the TDR only while START on TCK and the synchronized done are both set and the engine shows a result (pass or a fail bit). The engine holds its result until its own START, which follows START on TCK through erft_sync, falls. A core reset clears the result sooner, and a capture then reads the old result or not done, except at the one TCK edge that samples the clear"
 
 [[crossing]]
 scheme = "other"
