@@ -178,12 +178,29 @@ and steps the coefficients. ``sgn0(x)`` is +1, 0 or -1.
 The clamp takes H_MIN first: a value below H_MIN becomes H_MIN, otherwise a
 value above H_MAX becomes H_MAX. Software keeps H_MIN at or below H_MAX, and
 the rule above defines the result when it doesn't. The clamp applies even
-when the sum is zero. The four new levels are applied only if L'_0 < L'_1 <
-L'_2 < L'_3. Otherwise
-the levels keep their values and the taps still step. This keeps the
-thresholds ordered. STEP_H and STEP_L are 4-bit unsigned, H_MIN and H_MAX
+when the sum is zero. STEP_H and STEP_L are 4-bit unsigned, H_MIN and H_MAX
 8-bit signed, all from AXI registers. When adaptation is frozen (``ADAPT_EN`` =
 0) nothing accumulates and no coefficient changes, except by an AXI write.
+
+When the four new levels are strictly ordered (L'_0 < L'_1 < L'_2 < L'_3), all
+four are taken. Otherwise level k takes L'_k only if L'_k lies above both
+L_(k-1) and L'_(k-1) and below both L_(k+1) and L'_(k+1), and else keeps L_k.
+Level 0 has no lower bound and level 3 no upper bound. The taps step in either
+case. A collision therefore holds back the levels that collide. Any other
+level held back is one whose step would carry it onto or past a neighbour's
+old value, which needs STEP_L at least as large as their spacing. Levels that
+are strictly ordered stay strictly ordered, so the thresholds stay ordered
+too.
+
+For example, take levels -20, -10, 120 and 125 with STEP_L = 8, R_0 < 0, R_1 =
+0 and R_2, R_3 > 0. L'_2 and L'_3 both clamp to 127, so levels 2 and 3 keep
+120 and 125, while level 0 moves to -28 and level 1 stays at -10.
+
+Levels written out of order through ``COEF_L`` are handled pair by pair. A
+neighbouring pair that is strictly ordered stays so, and a pair in which
+either level moves ends strictly ordered. A pair out of order stays as it is
+for as long as both of its levels keep their values, so software writes the
+levels in order.
 
 Coefficient timing. The slicer and the error stage read one active
 coefficient set per tile, which all eight tiles switch at the same edge and

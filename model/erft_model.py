@@ -204,15 +204,27 @@ class AdaptSettings:
         return 1 << clamp(self.epoch_log2, 4, 12)
 
 
+def held_levels(old, new):
+    """Level k takes L'_k only above both values of level k - 1 and below both
+    values of level k + 1."""
+    taken = []
+    for k in range(4):
+        above = k == 0 or new[k] > max(old[k - 1], new[k - 1])
+        below = k == 3 or new[k] < min(old[k + 1], new[k + 1])
+        taken.append(new[k] if above and below else old[k])
+    return tuple(taken)
+
+
 def adapt(coef, sums, settings):
-    """One epoch's step. Returns the new set and whether the levels moved."""
+    """One epoch's step. Returns the new set and whether the four stepped
+    levels were strictly ordered, so that all of them were taken."""
     h1 = clamp_tap(coef.h1 + settings.step_h * sgn0(sums["h1"]), settings.h_min, settings.h_max)
     h2 = clamp_tap(coef.h2 + settings.step_h * sgn0(sums["h2"]), settings.h_min, settings.h_max)
     levels = tuple(clamp(coef.levels[k] + settings.step_l * sgn0(sums["level"][k]), -128, 127)
                    for k in range(4))
     ordered = all(levels[k] < levels[k + 1] for k in range(3))
     if not ordered:
-        levels = coef.levels
+        levels = held_levels(coef.levels, levels)
     return Coefficients(h1, h2, levels), ordered
 
 
@@ -386,21 +398,71 @@ TAP_STEPS = (
 )
 
 
-def adapt_self_test():
+def adapt_self_test(seed):
+    """Returns the count of wrong steps and the count checked."""
     failures = 0
+    checks = 0
     for tap, sign, step, h_min, h_max, expected in TAP_STEPS:
         settings = AdaptSettings(step_h=step, step_l=0, h_min=h_min, h_max=h_max)
         sums = {"h1": 5 * sign, "h2": 9 * sign, "level": [0, 0, 0, 0]}
         coef, _ = adapt(Coefficients(tap, tap), sums, settings)
+        checks += 1
         if coef.h1 != expected or coef.h2 != expected:
             failures += 1
 
-    # Unordered candidates hold the levels while the taps still step
-    coef, applied = adapt(Coefficients(0, 0, (-96, -32, 30, 31)),
-                          {"h1": 1, "h2": -1, "level": [0, 0, 1, -1]}, AdaptSettings(step_l=2))
-    if applied or coef.levels != (-96, -32, 30, 31) or (coef.h1, coef.h2) != (1, -1):
+    # Levels 2 and 3 collide and keep their values, levels 0 and 1 still step
+    coef, ordered = adapt(Coefficients(0, 0, (-96, -32, 30, 31)),
+                          {"h1": 1, "h2": -1, "level": [-1, 1, 1, -1]}, AdaptSettings(step_l=2))
+    checks += 1
+    if ordered or coef.levels != (-98, -30, 30, 31) or (coef.h1, coef.h2) != (1, -1):
         failures += 1
-    return failures
+
+    # Levels 2 and 3 collide, and level 1 is held back too because its
+    # stepped value lies above the old L2
+    coef, _ = adapt(Coefficients(0, 0, (0, 10, 20, 30)),
+                    {"h1": 0, "h2": 0, "level": [-1, 1, 1, -1]}, AdaptSettings(step_l=15))
+    checks += 1
+    if coef.levels != (-15, 10, 20, 30):
+        failures += 1
+
+    # Strictly ordered levels stay strictly ordered, and a level keeps its
+    # value only when the stepped set is not strictly ordered
+    rng = random.Random(seed)
+    for _ in range(2000):
+        levels = tuple(sorted(rng.sample(range(-128, 128), 4)))
+        sums = {"h1": 0, "h2": 0, "level": [rng.choice((-3, 0, 3)) for _ in range(4)]}
+        settings = AdaptSettings(step_l=rng.randrange(16))
+        stepped = tuple(clamp(levels[k] + settings.step_l * sgn0(sums["level"][k]), -128, 127)
+                        for k in range(4))
+        coef, ordered = adapt(Coefficients(0, 0, levels), sums, settings)
+        checks += 1
+        if any(coef.levels[k] >= coef.levels[k + 1] for k in range(3)):
+            failures += 1
+        elif any(new not in (old, step) for new, old, step in zip(coef.levels, levels, stepped)):
+            failures += 1
+        elif ordered != (coef.levels == stepped and all(stepped[k] < stepped[k + 1] for k in range(3))):
+            failures += 1
+
+    # Words at -100, 121 and 127 against levels -20, -10, 120 and 125. The
+    # stepped L2 and L3 both clamp to 127 in every epoch, and L0 still steps
+    # down to the data and then dithers about it, one update behind.
+    settings = AdaptSettings(epoch_log2=4, step_h=0, step_l=8)
+    word = [(-100, 121, 127)[n % 3] for n in range(SAMPLES)]
+    cycles = [(True, word)] * (25 * settings.epoch_words())
+    result = Macro(coef=Coefficients(0, 0, (-20, -10, 120, 125)), adapting=True,
+                   settings=settings).run(cycles)
+    for epoch, update in enumerate(result.updates, 1):
+        checks += 1
+        if epoch <= 10:
+            expected = update.coef.levels[0] == -20 - 8 * epoch
+        else:
+            expected = abs(update.coef.levels[0] + 100) <= 16
+        if not expected or update.coef.levels[1:] != (-10, 120, 125):
+            failures += 1
+    checks += 1
+    if len(result.updates) != 25:
+        failures += 1
+    return failures, checks
 
 
 def main():
@@ -423,12 +485,12 @@ def main():
     if failures:
         print(f"SELF-TEST FAIL: {failures} mismatches between the serial and unrolled results")
         return 1
-    failures = adapt_self_test()
+    failures, checks = adapt_self_test(args.seed)
     if failures:
-        print(f"SELF-TEST FAIL: {failures} of {len(TAP_STEPS) + 1} adaptation steps wrong")
+        print(f"SELF-TEST FAIL: {failures} of {checks} adaptation steps wrong")
         return 1
     print(f"SELF-TEST PASS: {args.words} random words, serial and unrolled agree, "
-          f"and {len(TAP_STEPS) + 1} adaptation steps are right")
+          f"and {checks} adaptation steps are right")
     return 0
 
 

@@ -86,7 +86,12 @@ def junk_word(rng):
 
 
 def narrow_word(rng):
-    return [rng.choice((-3, -2, -1, 1, 2, 3)) for _ in range(model.SAMPLES)]
+    """Samples about the middle threshold, which step L1 and L2 into each other
+    when they are close, and one sample at each rail for L0 and L3."""
+    samples = [rng.choice((-3, -2, -1, 1, 2, 3)) for _ in range(model.SAMPLES)]
+    samples[0] = -128
+    samples[-1] = 127
+    return samples
 
 
 # Words for the epoch tests. Every sample sits 12 codes above or below L2 =
@@ -215,11 +220,16 @@ def gaps(rng, out):
                                 state=third_macro.state)
     resumed_result = resumed_macro.run(resumed)
 
+    # Some epochs' stepped levels collide, and in some of those the levels
+    # clear of the collision still move
     updates = third_result.updates + resumed_result.updates
+    before = [initial.levels] + [u.coef.levels for u in updates[:-1]]
     rejected = sum(not u.levels_applied for u in updates)
+    partial = sum(not u.levels_applied and u.coef.levels != previous
+                  for u, previous in zip(updates, before))
     taps = [u.coef.h1 for u in updates] + [u.coef.h2 for u in updates]
     levels = [level for u in updates for level in u.coef.levels]
-    assert rejected > 0 and any(u.levels_applied for u in updates)
+    assert partial > 0 and any(u.levels_applied for u in updates)
     assert settings.h_max in taps or settings.h_min in taps
     assert 127 in levels or -128 in levels
 
@@ -298,7 +308,7 @@ def gaps(rng, out):
                  + sixth_result.decisions)
     write_hex(out / "gaps_decisions.hex", 96, [model.decisions_value(d) for d in decisions],
               "per valid word: fec_symbol")
-    return decisions, updates, resumed_result.final_coef, rejected
+    return decisions, updates, resumed_result.final_coef, rejected, partial
 
 
 def idle(rng, out):
@@ -1047,7 +1057,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     result = workload(random.Random(101), out, args.workload_words)
-    decisions, updates, final, rejected = gaps(random.Random(202), out)
+    decisions, updates, final, rejected, partial = gaps(random.Random(202), out)
     idle(random.Random(303), out)
     noise_result, noise_cycles = idle_noise(random.Random(606), out)
     serial_check(random.Random(404), out, 64)
@@ -1056,7 +1066,8 @@ def main():
     print(f"workload: {len(result.decisions)} words, {len(result.updates)} updates, "
           f"final {result.final_coef}")
     print(f"gaps: {len(decisions)} words, {len(updates)} updates while adapting "
-          f"({rejected} with the levels held), final {final}")
+          f"({rejected} with a level held back, {partial} of them with another level moved), "
+          f"final {final}")
     print(f"epochs: {len(script.rows)} segments, {len(script.decisions)} words, {len(script.misses)} "
           f"epochs checked, {script.misses.count(0)} with every sum on its target and none off by more "
           f"than {max(script.misses)}")

@@ -235,7 +235,10 @@ module erft_adapt
   logic signed [7:0]          h1_next;
   logic signed [7:0]          h2_next;
   logic [3:0][7:0]            level_next;
+  logic [2:0][8:0]            clear_below;
+  logic [2:0][8:0]            clear_above;
   logic                       ordered;
+  logic [3:0]                 level_take;
   logic                       step;
 
   for (genvar c = 0; c < STATISTICS; c++) begin : g_choice
@@ -249,7 +252,27 @@ module erft_adapt
     assign level_next[k] = (choice[2+k] == 2'd0) ? level_down[k] : (choice[2+k] == 2'd1) ? level[k] : level_up[k];
   end
 
+  // Level k choice a below both values of level k + 1 choice b, and level
+  // k + 1 choice b above both values of level k choice a, where choice 1 is
+  // the held value. These come from registers alone, so only the selects
+  // below lie on the path from the signs.
+  for (genvar k = 0; k < 3; k++) begin : g_clear
+    for (genvar a = 0; a < 3; a++) begin : g_lower
+      for (genvar b = 0; b < 3; b++) begin : g_upper
+        assign clear_below[k][3*a+b] = below[9*k+3*a+b] && below[9*k+3*a+1];
+        assign clear_above[k][3*a+b] = below[9*k+3*a+b] && below[9*k+3+b];
+      end
+    end
+  end
+
+  // A level that collides keeps its value, and so does one whose stepped
+  // value would cross a neighbour that keeps its own. Checking both values of
+  // each neighbour keeps the levels strictly ordered whenever they were.
   assign ordered = below[3*choice[2] + choice[3]] && below[9 + 3*choice[3] + choice[4]] && below[18 + 3*choice[4] + choice[5]];
+  assign level_take[0] = ordered || clear_below[0][3*choice[2] + choice[3]];
+  assign level_take[1] = ordered || (clear_above[0][3*choice[2] + choice[3]] && clear_below[1][3*choice[3] + choice[4]]);
+  assign level_take[2] = ordered || (clear_above[1][3*choice[3] + choice[4]] && clear_below[2][3*choice[4] + choice[5]]);
+  assign level_take[3] = ordered || clear_above[2][3*choice[4] + choice[5]];
   assign step = total_valid && lms_enable;
 
   // Register access, applied in the cycle the toggle is seen
@@ -286,8 +309,10 @@ module erft_adapt
     end else if (step) begin
       h1 <= h1_next;
       h2 <= h2_next;
-      if (ordered) begin
-        level <= level_next;
+      for (int k = 0; k < 4; k++) begin
+        if (level_take[k]) begin
+          level[k] <= level_next[k];
+        end
       end
     end
   end
