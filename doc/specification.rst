@@ -534,8 +534,9 @@ clock muxes, ten top chains, clock tree stages"), the last change that the
 first layout pass called for. Since then, an RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message.
 
-Two changes were made after the freeze, each for a failing test of the
-second design review (doc/design_review.rst):
+Seven changes were made after the freeze, each for a failing test. The first
+two answer the second design review (doc/design_review.rst), and the other
+five answer bench checks at the macro's ports that fail on release 1.0's RTL:
 
 .. list-table::
    :header-rows: 1
@@ -549,3 +550,18 @@ second design review (doc/design_review.rst):
    * - 5e6a041
      - the AXI slave drops READY one edge before a reset acts behind it
      - S4: bench run ``reset_handshake`` failed 12 of 96 cases
+   * - b51e821
+     - the eye monitor's tile select and enable follow the tiles' sample select
+     - run ``workload``: a CTRL write that moves MON_SAMPLE counted sample 14
+   * - ba859de
+     - a CAPTURE command in the cycle of a capture's end acts wholly before it
+     - run ``axi``: ARM|TRIGGER at the end left CAPTURE at 0x1 for good
+   * - ad7de97
+     - an AXI transfer completes only where VALID and READY are both high
+     - run ``reset_axi``: 12 writes withdrawn at an AXI reset acted
+   * - 112c5d6
+     - the TDR captures done, pass and fail only while its START is set
+     - runs ``mbist`` and ``mbist_fault``: the capture after the clearing update read 0x02
+   * - 1e4435c
+     - a level collision holds back only the levels involved
+     - run ``epochs``: levels -20, -10, 120, 125 never moved again
