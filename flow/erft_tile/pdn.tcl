@@ -8,14 +8,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps
 # The top reaches the M6 straps from its M7 grid, so they are the tile's
-# supply pins. At the plan's 2 W/mm2, straps of 0.12 um on M5 and 0.288 um
-# on M6, both every 5.4 um, keep the estimated static drop near 1 mV, under
-# half of the tile's 0.4% share (2.8 mV at 0.7 V). Most of it is in the
-# via stacks from M2 to M5 and along the M5 straps.
+# supply pins. Most of the static drop lies in the via stacks from M2 to M5
+# and along the M5 straps, so the M5 straps stand every 2.7 um. At 5.4 um
+# the workload's traffic window read 0.448% on VSS against the tile's 0.4%
+# share (run tile-14, runs/tile-route.rst).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
