@@ -496,3 +496,32 @@ erft_tile: 26 passed`` in 35 minutes. runs/signoff.csv holds its figures
 
 The tightest tile paths are now the statistic outputs, as intended. The
 clock skew rose by 17 ps with the new placement; its cause was not read.
+
+Tile grid for the workload's traffic window (tile-14)
+-----------------------------------------------------
+
+Sign-off's power and IR at both levels now read only the workload run's
+traffic, from its FIGURE ``workload_start_ns`` to ``workload_end_ns``
+(signoff/erft_tile.toml, ``[power]``). Before, they averaged the whole run,
+of which the traffic is about 6%, and the tile read 1.93 mW. Run tile-14 is
+the tile as release 1.0 builds it (``make tile-eco tile-abstract`` at 8
+threads, commit a8fa996, M5 straps every 5.4 um), read with the window by
+``signoff run signoff/erft_tile.toml --only power,ir``:
+
+::
+
+   PASS  power        3 of 3 items passed, 296 s
+           note: activity is counted from 424.842 to 1886.83 ns of the run's 82533.3
+   FAIL  ir           0 of 2 items passed, 354 s
+           fail drop/VSS: 0.448 % (at most 0.4), 3.14 mV at final_select/hold3494 (74.655, 36.72)
+           fail drop/VDD: 0.44186 % (at most 0.4), 3.09 mV at clkbuf_4_14__f_final_select/hold[0].hold_clock (69.228, 97.47)
+   figures: power_mw=17.017
+
+The tile draws 17.0 mW in the traffic window, and the drop misses the
+tile's 0.4% share by 12%. The worst points are clock and hold buffers of
+``final_select``, which switch in every cycle. Most of the drop lies in the
+via stacks from M2 to M5 and along the M5 straps, and both shrink with more
+straps, so flow/erft_tile/pdn.tcl now places the M5 straps every 2.7 um
+(commit 503069a). Global routing of tile-14 used 15% of M5 and 6% of M4,
+which leaves room for them. The tile with the new grid is built by the
+next ``make signoff`` (tile-15).

@@ -3426,6 +3426,27 @@ module erft_dfe_tb;
     tdr_clear_check(8'b0000_0111, "after a passing run");
     tdr_expect(8'b0000_0000, "after START is cleared at the slower TCK");
     tck_half_ns = TCK_HALF_NS;
+
+    // A core reset after a finished run with START still set clears the
+    // engine's result while the synchronized DONE still reads 1. Captures
+    // swept across that window show the old result or a run in progress.
+    tdr_write_start(1'b1, 1'b1);
+    await_bist(8'b0000_0111, "BIST run before the core resets");
+    for (int offset = 0; offset < 16; offset += 3) begin
+      fork
+        pulse_core_reset();
+        begin
+          wait_cycles(offset);
+          tdr_read(captured);
+        end
+      join
+      if (captured != 8'b0000_0111 && captured != 8'b0000_0001) begin
+        report_error($sformatf("TDR capture %0d core_clk cycles after a core reset that followed a passing run: captured %b, expected 00000111 or 00000001",
+                               offset, captured));
+      end
+      await_bist(8'b0000_0111, "BIST run restarted by a core reset");
+    end
+    tdr_clear_check(8'b0000_0111, "after the runs restarted by core resets");
   endtask
 
   // MBIST with a stuck bit in one macro. The SRAM models and the bench both
