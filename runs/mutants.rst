@@ -281,3 +281,61 @@ random start (epochs 1.4 to 1.8 s, mbist_fault 0.2 s), and on the
 synthesized netlist the epochs and mbist_fault runs pass from all ones and
 three random starts.
 Sign-off's own gate, coverage and mutant checks were not run.
+
+Checks for the five changes after release 1.0
+---------------------------------------------
+
+Five checks at the macro's ports went into the bench, one for each RTL
+change after release 1.0 (doc/specification.rst, "RTL freeze"): a CTRL
+write that moves MON_SAMPLE while words flow (workload), CAPTURE commands
+swept across the end of a capture (axi), transfers withdrawn at an AXI reset
+(reset_axi), the TDR capture two TCK edges after the update that clears
+START (mbist, mbist_fault) and a level collision (epochs). Each fails on
+release 1.0's RTL and, with only its own module put back to release 1.0's
+version, fails only its own runs.
+
+``signoff run signoff/erft_dfe.toml --only lock,design,bench,coverage,mutants
+-j 8`` on commit 1e4435c, with all five changes in:
+
+::
+
+   PASS  bench        16 of 16 items passed, 63 s
+   PASS  coverage     3 of 3 items passed, 76 s
+   PASS  mutants      2 of 2 items passed, 498 s
+           note: survivor 3 (all): rtl/erft_tdr.sv:73: '|bist_fail' stuck at 1, in the logic of u_tdr.result_valid
+           note: survivor 30 (all): rtl/erft_threshold_builder.sv:75: bit 6 of ... inverted in 'value < -128'
+
+Survivor 30 is the equivalent mutant above. Survivor 3 changes the TDR only
+when the engine's result clears while the synchronized DONE still reads 1,
+which a core reset after a finished run does and no run tried. The mbist
+run now ends with six core resets after a passing run with START still
+set, each followed by a TDR capture 0 to 15 core cycles later, which must
+read the old result or a run in progress. On a copy of the RTL with that
+mutant the mbist run fails at every offset (``captured 00000011``), and so
+it does on release 1.0's TDR; on the RTL all twelve runs pass in 4.6 s.
+
+CI's ``make test`` on a clean clone of commit bc9d798 with an empty HOME
+passed 19 of 19 steps; its mutant check left only survivor 30:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 501 s
+           note: survivor 30 (all): rtl/erft_threshold_builder.sv:75: bit 6 of ... inverted in 'value < -128'
+
+The tile's own draw, in the whole sign-off run of run tile-15 (the tile's
+RTL is release 1.0's), passed its bars with four survivors, none of them
+written up before:
+
+- 18, ``rtl/erft_lms.sv:224``, ``monitor_select < 6`` read as ``< 7``. The
+  top drives ``monitor_select`` with MON_SAMPLE modulo 6, so the tile never
+  sees 6 or 7 from the macro's ports.
+- 90, ``rtl/erft_tile.sv:72``, ``update`` stuck at 1, and 108,
+  ``rtl/erft_threshold_builder.sv:90``, ``partial_update`` stuck at 1. The
+  thresholds are then rebuilt in every cycle rather than at the strobe.
+- 101, ``rtl/erft_tile.sv:91``, ``word_valid[11]`` stuck at 1 in
+  ``decision_enable``, which then follows ``state_valid`` alone.
+
+For 90, 101 and 108 our reading is that the top changes the coefficient
+lines only with the update strobe and raises ``state_valid_in`` only for
+valid words, so none of the three shows at the macro's ports. This reading
+was not proved, and no test was written for them.
