@@ -227,6 +227,16 @@ proc eco_round {round} {
     # touch, whose old wire then blocks its only access. That net loses its wire
     # too and the route starts again, a few times at most. DRT-0206 is handled
     # the same way.
+    set kept {}
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        set copy [odb::dbWire_create $block]
+        $copy append $wire
+        dict set kept $net $copy
+      }
+    }
+    set dropped {}
     set retries 0
     while 1 {
       set log_start [stage_log_size]
@@ -246,6 +256,11 @@ proc eco_round {round} {
       if {(![llength $pins] && ![llength $breaks]) || [incr retries] > 4} {
         error "ECO route stopped: $message"
       }
+      # The stopped pass has already written part of its wires with their
+      # markers: in run top-21 it stopped at 20% with 426 markers, and
+      # fourteen repair passes after the restart ended with 427. So every net
+      # gets back the wire that it had before the first attempt, and the nets
+      # named so far lose theirs.
       foreach {line name} $breaks {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -255,9 +270,7 @@ proc eco_round {round} {
           error "ECO route stopped on a break in $name, which names no net"
         }
         puts "ECO: $name did not connect, so it is routed again"
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
+        dict set dropped [$net getName] $net
       }
       foreach {line pin} $pins {
         set iterm [$block findITerm $pin]
@@ -269,10 +282,21 @@ proc eco_round {round} {
         }
         set net [$iterm getNet]
         puts "ECO: $pin has no access point, so [$net getName] is routed again"
+        dict set dropped [$net getName] $net
+      }
+      foreach net [$block getNets] {
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
         }
+        if {[dict exists $kept $net] && ![dict exists $dropped [$net getName]]} {
+          set copy [odb::dbWire_create $block]
+          $copy append [dict get $kept $net]
+          $copy attach $net
+        }
       }
+    }
+    foreach copy [dict values $kept] {
+      odb::dbWire_destroy $copy
     }
     puts "ECO round $round: routed after $retries restarts"
     set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
