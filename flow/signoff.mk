@@ -5,7 +5,12 @@
 # open on 'tool:' rows alone, and the checks and the views pass.
 
 SIGNOFF_OUT := $(CURDIR)/build/signoff
-TOP_FINAL_LAYOUT := build/erft_dfe/results/asap7/erft_dfe/eco
+
+# With TOP_SIGNOFF_ECO=0 the top is signed off as the flow routed it,
+# without its ECO
+TOP_SIGNOFF_ECO ?= 1
+TOP_SIGNOFF_TARGET := $(if $(filter 1,$(TOP_SIGNOFF_ECO)),top-eco,top-final)
+TOP_FINAL_LAYOUT := build/erft_dfe/results/asap7/erft_dfe/$(if $(filter 1,$(TOP_SIGNOFF_ECO)),eco,base)
 
 # Thread counts are fixed, since the router's result depends on them. The
 # tile is placed and its placement abstract written first. Then the tile's
@@ -40,7 +45,7 @@ signoff:
 	  { while [ ! -s $(SIGNOFF_OUT)/tile_build.status ]; do sleep 20; done; \
 	    test "$$(cat $(SIGNOFF_OUT)/tile_build.status)" = 0 || \
 	      { echo "signoff: the tile's build failed, see $(SIGNOFF_OUT)/tile_build.log"; false; }; } && \
-	  $(MAKE) top-eco NUM_CORES=$(SIGNOFF_TOP_CORES); top=$$?; wait; exit $$top
+	  $(MAKE) $(TOP_SIGNOFF_TARGET) NUM_CORES=$(SIGNOFF_TOP_CORES); top=$$?; wait; exit $$top
 	date -u +%FT%TZ > $(SIGNOFF_OUT)/built
 	{ scripts/final_checks.sh $(TOP_FINAL_LAYOUT) > $(SIGNOFF_OUT)/final_checks.log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/final_checks.status; } & \
