@@ -414,3 +414,39 @@ cure: those paths are setup-critical in func, and in capture they need the
 groups' test clocks balanced against group 0 (and the 20 ps pin-skew
 allowance) on the clock side instead. Neither layout of this section is the
 release's, and neither session is part of ``make signoff``.
+
+The top's ECO in run top-21, and a restart that kept a stopped pass's wires
+---------------------------------------------------------------------------
+
+Run top-21's func ECO read setup -85.1 ps at SS and hold -13.7 ps at FF on
+the flow's extraction before any change (run top-19: -29.1 and -18.1 ps).
+Its repairs ended at -56.9 ps of setup on its estimate, at
+``u_output_gate.gate`` ENA (1 endpoint, ``RSZ-0062``), and inserted 34 hold
+buffers to +5.2 ps: 99 cells added and 357 nets to route again. The route
+then stopped at 20% of its first pass:
+
+::
+
+   [ERROR DRT-1231] Pin u_word_prefix.span4\[263\]$_DFF_P_/SE does not have access point
+       Completing 20% with 426 violations.
+   ECO: u_word_prefix.span4\[263\]$_DFF_P_/SE has no access point, so net15412 is routed again
+
+After the restart the markers went 4,070, 2,400, 456 and 427, and stayed at
+427 through the remaining eleven repair passes (277 shorts, 110 end-of-line
+keep-outs, 21 spacing; ECO nets against old nets and the supplies), so the
+ECO stopped with "ECO route left 427 violations" and ``make signoff`` with
+it, 3 h 14 min after its start.
+
+Taking the stopped pass's partial wires as the cause, we made each restart
+give every net back the wire it had before the first attempt and drop only
+the nets named so far (flow/common/eco.tcl, commit 3d6fe3c; on the tile's
+routed database the restore kept 32,328 of 32,329 wired nets with one net
+dropped, as intended). ``make signoff`` went on in the same clone at that
+commit: the tile's ECO was redone, since its inputs include that script,
+and gave the same abstracts, so the top went on from its routed database.
+The top's ECO repeated the first attempt's figures, stopped on the same pin,
+restored the wires and again reached 4,070, 2,400, 456 and then 427 markers,
+which stood through the next passes. So the partial wires were not the
+cause, and what holds the 427 markers was not found. That run was stopped,
+and the top was signed off without its ECO (``make signoff
+TOP_SIGNOFF_ECO=0``, commit 5b162c3; runs/top-route.rst, "Run top-21").

@@ -256,11 +256,11 @@ proc eco_round {round} {
       if {(![llength $pins] && ![llength $breaks]) || [incr retries] > 4} {
         error "ECO route stopped: $message"
       }
-      # The stopped pass has already written part of its wires with their
-      # markers: in run top-21 it stopped at 20% with 426 markers, and
-      # fourteen repair passes after the restart ended with 427. So every net
+      # The stopped pass may have written part of its wires, so every net
       # gets back the wire that it had before the first attempt, and the nets
-      # named so far lose theirs.
+      # named so far lose theirs. This did not help run top-21's ECO, whose
+      # route after the restart ended with the same 427 markers with and
+      # without it.
       foreach {line name} $breaks {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
