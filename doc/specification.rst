@@ -18,8 +18,10 @@ Release 1.0 is commit 98df079 (tag ``v1.0``), built and checked by its
 release run, run top-19 (``make signoff`` from a clean clone of that
 commit, runs/top-route.rst); it is not signed off at the top, and
 :doc:`integration` ("Release 1.0") lists what integration must allow for.
-The function described here is that of release 1.0; what changed after it
-is in the flow and the checks only.
+The function described here differs from release 1.0's in the five changes
+listed under "RTL freeze" below, which run top-21 (``make signoff`` in a
+clean clone, ended at commit 5b162c3, runs/top-route.rst) built and
+checked.
 
 Sizes
 -----
@@ -483,7 +485,8 @@ Power
 
 VDD and VSS bumps alternate at a 45 um pitch over the whole macro and land on
 M9, so each rail has one bump per 4,050 um2. The tile's grid is M1 and M2 rails
-with M5 and M6 straps, with its supply pins on M6. The top adds M7 straps over
+with M5 straps every 2.7 um and M6 straps every 5.4 um, with its supply pins
+on M6. The top adds M7 straps over
 everything, joined to the tile pins and the strip grid, then M8, and M9 straps
 under the bump columns. M5 straps in a macro grid reach the SRAMs' M4 pins.
 Signals route M1 to M6 in a tile and M1 to M7 at the top.
@@ -491,10 +494,12 @@ Signals route M1 to M6 in a tile and M1 to M7 at the top.
 IR budget. The limit is 3% per rail at 1.25 times the worst workload, so the
 drop at the workload itself may be 2.4%. Static drop adds across levels, and we
 split it as 0.4% inside a tile and 2.0% from the bumps to the tile pins. A tile
-draws about 10 mW over 5,770 um2 (near 2 W/mm2), so most of the drop is current
-spreading from the bumps through M9 and M8, and the top takes the larger share.
-The worst workload is random full-swing PAM4 traffic with adaptation and
-capture running. Each SRAM is counted at 3 mW, an estimate, since the macros
+draws about 17 mW in the workload's traffic (run tile-15), near 3 W/mm2 over
+its 5,770 um2, so most of the drop is current spreading from the bumps
+through M9 and M8, and the top takes the larger share. The worst workload is
+random full-swing PAM4 traffic with adaptation and capture running, and
+sign-off reads power and IR over the bench's workload run from its FIGURE
+``workload_start_ns`` to ``workload_end_ns``, which holds that traffic. Each SRAM is counted at 3 mW, an estimate, since the macros
 have no power model.
 
 Test

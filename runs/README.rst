@@ -398,6 +398,43 @@ taps included.
      - not run
      - not read
      - not read
+   * - tile-14
+     - erft_tile
+     - GDS after its ECO as release 1.0 builds it (M5 straps every 5.4 um),
+       at 8 threads; only power and IR read, over the workload's traffic:
+       17.0 mW, drop 0.448% against 0.4% (runs/tile-route.rst)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - tile-15
+     - erft_tile
+     - GDS after its ECO with M5 straps every 2.7 um, in run top-21's
+       ``make signoff`` (a clean clone, commits 503069a to 5b162c3); whole sign-off
+       run passes, drop 0.22% over the workload's traffic
+     - +7.9
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 4,295.4
+     - 52.0%
+   * - top-21
+     - erft_dfe
+     - GDS as the flow routed it, without an ECO (its func ECO left 427
+       markers), ``make signoff`` in a clean clone ended at commit 5b162c3
+       with ``TOP_SIGNOFF_ECO=0``; whole sign-off run fails electrical
+       (slew) and is open on slack, clocks and sdc
+     - -85.1
+     - -956.4
+     - -13.7 (func, FF), -55.0 (shift, SS)
+     - 0
+     - 0
+     - 5,741.9
+     - 53.7%
 
 Records
 -------
