@@ -35,13 +35,13 @@ set_load 10 [all_outputs]
 # so the timer's mean is empty there and would give the ideal edge, about
 # 700 ps ahead of the tiles' registers (run top-6). Their inputs count
 # instead from the clock pin of the group's first tile: the tile's registers
-# take the clock its insertion delay later, 138.9 ps at FF, 174.5 ps at TT
-# and 236.9 ps at SS in the tile-10 abstract (build/erft_tile/abstract/*.latency).
+# take the clock its insertion delay later, 139.9 ps at FF, 175.7 ps at TT
+# and 238.6 ps at SS in the tile-15 abstract (build/erft_tile/abstract/*.latency).
 # The least of these bounds the earliest change from below and the greatest
 # the latest arrival from above, each rounded outwards to whole ps, so each
 # bound errs to the safe side (scripts/check_tile_insertion.py checks them).
 set tile_insertion_min 138
-set tile_insertion_max 237
+set tile_insertion_max 239
 proc group_input_delay {group max min ports} {
   global tile_insertion_min tile_insertion_max
   set reference [at_mean_arrival test_clk$group]
