@@ -12,76 +12,96 @@ monitor in five SRAMs, memory BIST and a test data register.
 
 ![Routed macro](runs/img/top-route.png)
 
-The routed macro of run top-19, the release run, after its ECO (671.1 x 229.2 um) with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
+The routed macro of run top-21 as the flow routed it, without an ECO (671.1 x 229.2 um), with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
 
-**Status: not signed off.** Release 1.0 is commit 98df079 (tag `v1.0`).
-Its release run, run top-19, is `make signoff` from a clean clone of that
-commit with an empty build folder: both levels from their sources to GDS
-with their ECOs, a whole sign-off run of each, the project's checks and the
-hand-off views, in 3 h 52 min (runs/top-route.rst, "Run top-19"). Its
-verdicts:
+**Status: not signed off.** Run top-21 is `make signoff` in a clean clone
+with an empty build folder, started at commit 503069a and ended at commit
+5b162c3 with `TOP_SIGNOFF_ECO=0` (runs/top-route.rst, "Run top-21"). It
+carries the five RTL changes, the windowed power and IR and the tile's new
+straps below ("Since release 1.0"). The top's func ECO did not route: 427
+markers stood through every repair pass, also after a changed restart
+(runs/eco.rst). So the top was signed off as the flow routed it, without an
+ECO. The verdicts, as `make signoff` printed them:
 
     SIGNOFF PASS erft_tile: 26 passed
-    SIGNOFF OPEN erft_dfe (not signed off): 25 passed; open: slack, clocks, sdc
-    scripts/final_checks.sh: 13 passed, 5 failed (flat timing in four modes, the top's clock aging)
+    SIGNOFF FAIL erft_dfe (not signed off): 24 passed; failed: electrical; open: slack, clocks, sdc
+    scripts/final_checks.sh: 11 passed, 7 failed (flat timing in four modes, the top's clock aging, the tile insertion constants and their bad-input test)
     handoff: exit 0
 
-The top passes routing, drc, lvs, electrical, grid, ir, power, macros,
-placement, crossings, gatesim, equiv, mutants and the rest, and stands open
-on setup (-15.0 ps at SS, 3 endpoints in the eye monitor), hold in shift
-and capture (-79.2 ps at SS; -38.5 / -40.5 ps at FF; func hold is met at
-+4.1 ps), port-register skew (89.3 ps against 47.1) and sign-off's own sdc
-rows ('tool:', below). scripts/final_checks.sh fails flat timing in every
-mode (with func hold at FF -2.8 ps inside tile 0, where sign-off, timing the
-tile by its abstract, reads +4.1 ps) and the top's clock aging (3 of 10).
-Each miss lists in signoff/pending what was tried and what limits it.
-The RTL was frozen at commit ea7f29c and changed
-since for two design review cases only (doc/specification.rst, "RTL
-freeze"). Each figure below names the run that made it (runs/README.rst).
+The top's FAIL comes from `electrical`, which signoff/pending did not list
+at that commit; it is listed now. The tile passes every check, with a static drop of 0.19% (VDD) and 0.22%
+(VSS) over the workload's traffic against its 0.4% share. The top passes
+routing, drc, lvs, grid, ir (0.79% VDD, 0.78% VSS against 2.0%), power,
+crossings, gatesim, equiv, bench, coverage, mutants and the rest, and
+misses:
+
+| Check | Top, run top-21 (no ECO) | Release 1.0, run top-19 (after its ECO) |
+|---|---|---|
+| setup at SS, func and mbist | -85.1 ps, 44 endpoints (tile 0's `symbol_valid_out` into `u_output_gate.gate` ENA) | -15.0 ps, 3 endpoints |
+| hold in func and mbist | -7.5 / -9.7 / -13.7 ps at SS / TT / FF, 21 endpoints at FF | met (+4.1 ps at FF) |
+| hold in shift and capture | -55.0 ps at SS (`scan_in[9]` into `u_capture.stage1_data[5]`), -46.5 ps at FF on 74 (shift) and 279 (capture) endpoints | -79.2 ps at SS, -40.5 ps at FF |
+| slew (electrical) | 29 pins over 320 ps, worst `clock_leaf_split_30/A` 383.4 ps at SS | met |
+| port-register skew | 106.5 / 89.3 / 77.6 ps at SS / TT / FF against 47.1 (`fec_symbol[91]`) | 89.3 / 70.6 / 59.2 ps |
+| sdc | sign-off's own 'tool:' rows, below | the same |
+
+On the flow's extraction, before any ECO, this layout reads setup -85.1 ps
+at SS and func hold -13.7 ps at FF, where release 1.0's read -29.1 and
+-18.1 ps before its ECO; the slew misses are clock leaves that the ECO's
+slew repair would have buffered. scripts/final_checks.sh fails flat timing in every mode (func setup -59.1 ps at SS, func hold -17.5 ps at FF), two cases of the top's clock aging, and the test-mode input budgets against the tile's insertion delay: the new tile's clock arrives at 238.6 ps at SS, 1.6 ps past the SDCs' bound of 237 ps, so that check and its bad-input test (which first checks the good input) failed. The bound is 239 ps at HEAD, which passes both against run top-21's tile; no layout has been built with it. Each miss is in
+signoff/pending with its figure and what was tried. The RTL was frozen at
+commit ea7f29c; the seven changes since, each for a failing test, are listed
+in doc/specification.rst ("RTL freeze"). Each figure below names the run
+that made it (runs/README.rst).
 
 ## Release 1.0
 
 Release 1.0 is commit 98df079, tagged `v1.0`, and the final databases that
 its release run (top-19) built from a clean clone of it: the tile (tile-13)
 and the top after its ECO, with the hand-off views that `make handoff`
-built from them (doc/integration.rst, "Hand-off views"). The README of that
-commit carried run top-18's figures, an earlier `make signoff` of the same
-flow in another clone; the release run's figures differ from them by at
-most 2.9 ps on every slack (flat func hold at FF: +0.1 against -2.8 ps) and
-by 5.0 ps on the farthest register from the common mean (runs/top-route.rst,
-"Run top-19", line by line), and the README now carries the release run's. It is **not
-signed off**: the tile is, the top is not (above), and doc/integration.rst
-("Release 1.0") states what integration must allow for. The misses stand
-under the rule that a target missed by three well-founded tries stays
-listed with its best figure and what limits it (signoff/pending).
+built from them (doc/integration.rst, "Hand-off views"). It is **not
+signed off**: the tile passed its whole sign-off run, and the top's stood
+open on setup (-15.0 ps at SS), hold in shift and capture (-79.2 ps at SS),
+port-register skew (89.3 ps against 47.1) and sign-off's own sdc rows
+(runs/top-route.rst, "Run top-19"). Its power and IR were read over the
+whole workload run, not its traffic window. doc/integration.rst ("Release
+1.0") states what integration of that release must allow for.
 
 ## Since release 1.0
 
-The causes of the test-mode hold misses were read on the final tops
-(runs/top-route.rst, "Causes of the test-mode hold misses, read on run
-top-18"), and the flow at HEAD differs from release 1.0 in three ways that
-no `make signoff` has run through yet:
+Five RTL changes since release 1.0 each answer a bench check at the macro's
+ports that fails on release 1.0's RTL (doc/specification.rst, "RTL freeze";
+runs/mutants.rst):
 
-- The top's flow reads the kit's sequential Liberty files as sign-off reads
-  their clock gates (`flow/common/icg_libs.sh`, copies in
-  build/erft_dfe/lib_icg). With the kit's own view OpenSTA passes no clock
-  through a gate whose SE is held at 1, so the flow's test-mode repairs
-  never saw the registers behind a gate. Run top-20 took the top through
-  its tree stage this way: the shift and capture repairs saw 915 and 680
-  endpoints (353 and 19 before) and added about 2,500 hold buffers; it was
-  not routed.
-- The project's flat timing, clock aging and scan_en timing checks read the
-  same copies.
-- An ECO session, off unless `TOP_ECO_TEST_CLOCK=1`, delays the AXI
-  registers' clock in the test modes only (`flow/erft_dfe/test_clock.tcl`).
-  Run once by hand on the release run's func database, it routed clean and
-  took sign-off's shift hold from -79.2 to -43.6 ps at SS (runs/eco.rst, "The
-  AXI test clock as an ECO session"); that layout is not the release's. A
-  capture session after it, on sign-off's reading of the gates, routed
-  clean and closed every shift and capture hold item in sign-off, but its
-  delay cells on the tile-to-sum paths took func setup at SS to -459.5 ps,
-  so those paths need the capture clocks balanced across the groups, not
-  data-path delay (runs/eco.rst).
+| Change | Check that fails on release 1.0 |
+|---|---|
+| the eye monitor's tile select and enable follow the tiles' sample select by two edges | `workload`: a CTRL write that moves MON_SAMPLE counts sample 14 |
+| a CAPTURE command in the cycle of a capture's end acts wholly before it | `axi`: ARM\|TRIGGER at the end leaves CAPTURE at 0x1 for good |
+| an AXI transfer completes only where VALID and READY are both high, one axi_clk cycle after the READY edge | `reset_axi`: writes withdrawn at an AXI reset act and answer |
+| the TDR captures done, pass and fail only while its START is set and the engine shows a result | `mbist`, `mbist_fault`: the capture after the clearing update reads 0x02 |
+| a level collision holds back only the levels involved | `epochs`: levels -20, -10, 120, 125 never move again |
+
+Sign-off's power and IR at both levels read the workload run's traffic
+alone, from its FIGURE `workload_start_ns` to `workload_end_ns` (the
+`[power]` sections of signoff/erft_tile.toml and signoff/erft_dfe.toml).
+That window holds random PAM4 traffic at full swing with adaptation and the
+eye monitor running throughout, and the capture of its first 256 words.
+The capture's share matters little: the SRAMs' Liberty power reads 14.92
+mW idle and 14.95 mW in the workload (scripts/idle_power.py, run top-21).
+With it the tile as release 1.0 built it read 0.448% of drop against its
+0.4% share (run tile-14), so the tile's M5 straps now stand every 2.7 um
+instead of 5.4 (runs/tile-route.rst).
+
+The top's flow reads the kit's sequential Liberty files by default, as
+release 1.0 did. `TOP_ICG_VIEW=signoff` makes it read the copies that
+`flow/common/icg_libs.sh` writes, whose clock gates pass the clock where SE
+is held at 1, as sign-off reads them; run top-20 took the top through its
+tree stage that way (about 2,500 more hold buffers, not routed). The
+project's flat timing, clock aging and scan_en timing checks always read the
+copies. Two ECO sessions are kept in the tree but are not part of `make
+signoff`: the AXI test clock session (`TOP_ECO_TEST_CLOCK=1`,
+`flow/erft_dfe/test_clock.tcl`) and the capture session after it, which
+ran by hand at commit 22da9fb on a copy of run top-19's func database
+(runs/eco.rst, "The AXI test clock as an ECO session").
 
 ## Targets and measured results
 
@@ -89,17 +109,17 @@ no `make signoff` has run through yet:
 |---|---|---|---|
 | Throughput | 48 symbols per cycle (51 GBd) | 48 | bench `workload` |
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
-| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +13.5 ps (sign-off); top -15.0 ps, 3 endpoints, `u_eye_monitor.tile_select[7]` to `u_eye_monitor.stage1_symbol[0]` (sign-off, func and mbist, after two ECO rounds; top-17: -35.0 ps after one) | tile-13, top-19 |
-| Hold at FF, 8 ps | not negative | tile +6.6 ps (sign-off); top +4.1 ps in func and mbist, -38.5 ps in shift and -40.5 ps in capture at FF (sign-off); at SS shift and capture read -79.2 ps (AXI registers into the TDR); flat timing of the macro in func at FF -2.8 ps (inside tile 0) | tile-13, top-19 |
-| Clock within 30 ps of the common mean | every register, each corner | tile 45.0 ps sign-off skew (tile-10); top fails sign-off's port skew at the output registers (89.3 / 70.6 / 59.2 ps at SS / TT / FF against 47.1, 17 of 97 at SS); clock-pin slew at TT passes (limit 60 ps); flat timing of the macro at SS: core_clk registers from 620.1 to 804.5 ps around a common mean of 684.8 ps, farthest a spare flop at 119.7 ps (open) | tile-10, top-19 |
+| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +7.9 ps (sign-off); top -85.1 ps, 44 endpoints, tile 0's `symbol_valid_out` into `u_output_gate.gate` ENA (sign-off, func and mbist, no ECO); flat timing of the macro -59.1 ps | tile-15, top-21 |
+| Hold at FF, 8 ps | not negative | tile +5.7 ps (sign-off); top -13.7 ps in func and mbist, -46.5 ps in shift and capture at FF, -55.0 ps at SS (sign-off, no ECO); flat timing of the macro in func at FF -17.5 ps | tile-15, top-21 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 45.0 ps sign-off skew (tile-10); top fails sign-off's port skew at the output registers (106.5 / 89.3 / 77.6 ps at SS / TT / FF against 47.1, 12 of 97 at SS); clock-pin slew at TT passes (limit 60 ps); flat timing of the macro in func: farthest register a spare flop at 108.2 / 114.8 / 119.3 ps from the common mean at SS / TT / FF (open) | tile-10, top-21 |
 | Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 52.0% routed | tile-10 |
-| Top utilization | 53% | 53.6% over the core, 15.8% over the strip (final database) | top-19 |
-| Channels | 10 um or less | 7.99 um | top-19 |
+| Top utilization | 53% | 53.7% over the core, 15.9% over the strip (final database) | top-21 |
+| Channels | 10 um or less | 7.99 um | top-21 |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M2-M6; top signals on M2-M7 (748 mm of wire, 4.4 mm on M7), M8-M9 power only | tile-6, top-6 |
-| SLVT share | 35% or less | 0.64% of the macro's 306,761 cells | top-19 |
-| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | func: tile 0.20% VDD and 0.17% VSS, top 0.39% VDD and 0.49% VSS at the workload (sign-off), 0.82% on the worse rail (VSS) for both together at 1.25 times it; shift (scripts/shift_ir.py): 0.48% VDD, 0.47% VSS, top grid and tile together | tile-13, top-19 |
-| Idle power | 15% of full load or less | 5.73% held samples, 6.91% with noise, on the final netlists | top-19, tile-13 |
-| Scan chains | 400 flops or fewer, within 10% | 90 chains of 363 to 374 flops (2.94%), all flushed with staggered clocks on the final netlists | top-19 |
+| SLVT share | 35% or less | 0.60% of the macro's 308,610 cells | top-21 |
+| Static IR at 1.25 x worst load | 3% (0.4% tile, 2.0% top) | func, over the workload's traffic window: tile 0.19% VDD and 0.22% VSS, top 0.79% VDD and 0.78% VSS at the workload (sign-off; top power 180.2 mW with each tile at 17.1 mW), 1.25% on the worse rail (VSS) for both together at 1.25 times it; shift (scripts/shift_ir.py): 0.43% VDD, 0.42% VSS, top grid and tile together | tile-15, top-21 |
+| Idle power | 15% of full load or less | 5.75% held samples, 6.96% with noise, on the final netlists (full load 165.5 mW without the SRAMs) | top-21, tile-15 |
+| Scan chains | 400 flops or fewer, within 10% | 90 chains of 365 to 374 flops (2.41%), all flushed with staggered clocks on the final netlists | top-21 |
 | Line and branch coverage | 90% | top 100% / 100% | sign-off `coverage` |
 
 Open work is listed in signoff/pending. Checks that this README claims were run
@@ -123,9 +143,9 @@ run, where the rows keep it open. Tried again on sign-off 1.6d
 (`signoff run signoff/erft_dfe.toml --only sdc` on run top-10's layout, commit
 429df91): the same two items fail on the same 348 ports, and
 `signoff help levels` states that the top's clock figures count only its own
-registers, not blocks' registers. The release run's whole sign-off run
-(run top-19, sign-off 1.6d) fails the same 348 ports again, written as
-[0.138, 2.237] ns.
+registers, not blocks' registers. The whole sign-off runs of the release
+run (top-19) and of run top-21, both on sign-off 1.6d, fail the same 348
+ports again, written as [0.138, 2.237] ns.
 
 ## Using it
 
@@ -140,9 +160,9 @@ and is needed for the tests. Nothing else is installed.
 | `make tile-eco tile-abstract` | the tile to GDS through its slew and hold ECO, and its final abstract for the top (one session a corner) |
 | `make tile-place-abstract` | the tile's placement abstract (ideal clocks), on which the top's synthesis, floorplan and placement run; `scripts/compare_lef.py` holds its LEF to the final one's pins and routing obstructions before the top's clock tree (bad-input test `tests/floorplan/bad_lef.sh`) |
 | `make top-final` | the top to GDS on the tile's abstract |
-| `make top-eco` | a slew, setup and hold ECO on the routed top in sessions that each route only the nets they changed, finished as the eco variant; the clock nets lose their non-default rule first and the platform's dont_use list holds. By default one func session of two rounds: in the release run (top-19, commit 98df079) it took setup at SS from -29.1 to -32.1 then -15.0 ps and hold at FF from -18.1 to -2.6 then +4.1 ps, the figures that sign-off gave. Sessions for the port registers' clock (TOP_ECO_PORT_CLOCK=1) and for hold in capture and shift (TOP_ECO_TEST=1) are off, since after the func rounds their routes did not converge; the AXI test clock session (TOP_ECO_TEST_CLOCK=1) is off until a `make signoff` has run it (runs/eco.rst) |
-| `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`, at fixed thread counts: the tile is placed and its placement abstract written, then the tile's routing, ECO, final abstract and sign-off run go on beside the top's synthesis, floorplan and placement, and the top's clock tree waits for the tile's final abstract; the project's checks run beside the top's sign-off; builds the hand-off views; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks and views pass. The release run (top-19, a clean clone of commit 98df079) took 3 h 52 min and ended with the verdicts above |
-| `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"); built by `make signoff` in runs top-17, top-18 and top-19 (the release run), exit status 0 in each |
+| `make top-eco` | a slew, setup and hold ECO on the routed top in sessions that each route only the nets they changed, finished as the eco variant; the clock nets lose their non-default rule first and the platform's dont_use list holds. By default one func session of two rounds: in the release run (top-19, commit 98df079) it took setup at SS from -29.1 to -32.1 then -15.0 ps and hold at FF from -18.1 to -2.6 then +4.1 ps, the figures that sign-off gave. In run top-21 its route left 427 markers through every repair pass, and `make signoff` stopped there (runs/eco.rst). Sessions for the port registers' clock (TOP_ECO_PORT_CLOCK=1) and for hold in capture and shift (TOP_ECO_TEST=1) are off, since after the func rounds their routes did not converge; the AXI test clock session (TOP_ECO_TEST_CLOCK=1) is off until a `make signoff` has run it (runs/eco.rst) |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs, a whole `signoff run` of each with `--record`, and `scripts/final_checks.sh`, at fixed thread counts: the tile is placed and its placement abstract written, then the tile's routing, ECO, final abstract and sign-off run go on beside the top's synthesis, floorplan and placement, and the top's clock tree waits for the tile's final abstract; the project's checks run beside the top's sign-off; builds the hand-off views; prints each verdict and fails unless the tile passes, the top passes or is open on 'tool:' rows alone, and the checks and views pass. `TOP_SIGNOFF_ECO=0` signs the top off as the flow routed it, without its ECO (`make top-final`). The release run (top-19, a clean clone of commit 98df079) took 3 h 52 min; run top-21 ended with the verdicts above |
+| `make handoff` | the macro's hand-off views from the final databases (doc/integration.rst, "Hand-off views"); built by `make signoff` in runs top-17, top-18, top-19 (the release run) and top-21, exit status 0 in each |
 | `make figures RUN=name` | the integration notes' table of measured figures (doc/measured_figures.rst) from the build folder that `make signoff` left, by `scripts/measured_figures.py`; it stops on any missing report or figure |
 | `make scan-tile`, `make scan-top` | chain tracing, the hand-off chain file and the staggered shift simulation |
 | `scripts/final_checks.sh` | the project's own checks on both routed levels: floorplan targets, SLVT, chains, staggered shift and capture, memory BIST through the TDR on both final netlists, `scan_en` timing, the test-mode input budgets against the tile's insertion delay, parked-branch aging, flat timing in every mode and corner, idle power, shift IR |
