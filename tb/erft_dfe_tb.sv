@@ -2217,6 +2217,7 @@ module erft_dfe_tb;
     check_histogram(64);
 
     check_withdrawn_transfers();
+    check_held_transfers();
   endtask
 
   // Transfers that the master withdraws at an AXI reset (AMBA AXI4, A3.1.2).
@@ -2356,6 +2357,132 @@ module erft_dfe_tb;
     random_traffic(100);
     wait_capture_done();
     check_capture_window(64);
+  endtask
+
+  // Writes that the master holds through an AXI reset (interface, "Resets").
+  // VALID rises after an axi_clk edge, axi_rst_n falls `offset` core_clk
+  // cycles later, and the master keeps AWVALID and WVALID high until their
+  // handshake and drops them after it. A write whose handshake completes
+  // acts, whether the handshake falls just before the reset or after it; its
+  // response may drop at the reset.
+  int held_cases = 0;
+  int held_in_reset = 0;
+
+  task automatic held_case(int kind, int offset);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit taken = 1'b0;
+    bit during_reset = 1'b0;
+    bit watching = 1'b1;
+    int start;
+    string name;
+
+    case (kind)
+      WITHDRAW_CLEAR: name = "write of CLEAR to HISTOGRAM";
+      WITHDRAW_CAPTURE: name = "write of ARM|TRIGGER to CAPTURE";
+      default: name = "write to COEF_H";
+    endcase
+    name = $sformatf("held %s, axi_rst_n falling %0d cycles after VALID", name, offset);
+    if (kind == WITHDRAW_CAPTURE) begin
+      read_register(ADDR_CAPTURE, old_value);
+      if (old_value[1:0] != 2'b00) report_error($sformatf("bench: %s starts with CAPTURE %h", name, old_value));
+    end
+    if (kind == WITHDRAW_COEF) read_register(ADDR_COEF_H, old_value);
+    data = {16'h0, ~cur_set.coef_h};
+
+    drive_slot();
+    case (kind)
+      WITHDRAW_CLEAR: begin
+        s_axi_awaddr = ADDR_HISTOGRAM;
+        s_axi_wdata = 32'h1;
+      end
+      WITHDRAW_CAPTURE: begin
+        s_axi_awaddr = ADDR_CAPTURE;
+        s_axi_wdata = 32'h3;
+      end
+      default: begin
+        s_axi_awaddr = ADDR_COEF_H;
+        s_axi_wdata = data;
+      end
+    endcase
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    start = cycle;
+    fork
+      begin
+        wait_cycles(offset);
+        request_resets(RESET_AXI);
+        wait_resets_done();
+        while (!taken && cycle - start < AXI_TIMEOUT) @(negedge core_clk);
+        wait_cycles(24);
+        watching = 1'b0;
+      end
+      while (watching) begin
+        @(negedge core_clk);
+        // Sampled just before an axi_clk edge; VALID drops at the drive slot
+        // after the handshake's edge
+        if (!axi_clk && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
+          taken = 1'b1;
+          during_reset = !axi_rst_n || axi_reset_left > 0;
+          drive_slot();
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+        end
+      end
+    join
+    s_axi_bready = 1'b0;
+    held_cases++;
+    if (during_reset) held_in_reset++;
+    if (!taken) report_error($sformatf("%s: no handshake", name));
+
+    // What the write changed, read by ordinary transfers
+    case (kind)
+      WITHDRAW_CLEAR: begin
+        read_register(ADDR_HISTOGRAM, new_value);
+        if (!new_value[0]) report_error($sformatf("%s: the handshake completed, but the histogram is not clearing", name));
+        poll_register(ADDR_HISTOGRAM, 32'h1, 32'h0, CLEAR_CYCLES + 64, "histogram clear");
+        clear_hist_expected();
+      end
+      WITHDRAW_CAPTURE: begin
+        wait_cycles(CONTROL_SETTLE);
+        read_register(ADDR_CAPTURE, new_value);
+        if (!new_value[1]) begin
+          report_error($sformatf("%s: the handshake completed, but CAPTURE read %h, and %h before", name, new_value, old_value));
+        end
+        if (new_value[1]) begin
+          random_traffic(100);
+          poll_register(ADDR_CAPTURE, 32'h7, 32'h4, 2 * CAPTURE_WORDS, "capture done");
+          traffic_mode = TRAFFIC_OFF;
+          drain();
+        end
+      end
+      default: begin
+        wait_cycles(COEF_WRITE_CYCLES);
+        read_register(ADDR_COEF_H, new_value);
+        if (new_value[15:0] != data[15:0]) begin
+          report_error($sformatf("%s: the handshake completed, but COEF_H read %h, and %h before", name, new_value, old_value));
+        end
+        cur_set.coef_h = new_value[15:0];
+      end
+    endcase
+    if (trace) $display("TRACE %s: taken %b, within the reset %b", name, taken, during_reset);
+  endtask
+
+  task automatic check_held_transfers();
+    drain();
+    wait_cycles(COEF_WRITE_CYCLES);
+    settle_coefficients();
+    for (int kind = WITHDRAW_CLEAR; kind <= WITHDRAW_COEF; kind++) begin
+      for (int offset = 0; offset <= WITHDRAW_LAST; offset++) held_case(kind, offset);
+    end
+    $display("NOTE %0d writes were held through an AXI reset: %0d completed their handshake while the reset pin was low",
+             held_cases, held_in_reset);
+    if (held_in_reset == 0) report_error("bench: no held write completed its handshake while the reset pin was low");
+    check_axi_registers();
+    check_coefficients();
   endtask
 
   task automatic run_reset_all();
