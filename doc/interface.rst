@@ -417,7 +417,7 @@ its core-side synchronizer, because TCK may be stopped, and releases on TCK.
      - every valid bit, the state loop (to 0), the coefficients (to their reset values, rebuilt in every tile during the reset), the epoch counters and sums, the capture and histogram engines, the BIST engine, the output register
    * - ``axi_rst_n``
      - 4 axi_clk cycles
-     - the AXI slave and the registers held on axi_clk
+     - the AXI slave and the registers held on axi_clk; a write whose handshake has completed still acts (below)
    * - ``tdr_rst_n``
      - 4 test_clk0 cycles if TCK runs, otherwise any length
      - START (at once) and the TDR shift register; release takes two TCK edges, and the strobes act from the third rising edge of TCK after ``tdr_rst_n`` rises
@@ -464,8 +464,10 @@ domain alone:
   their reset values, so adaptation freezes and the monitor stops, and the
   coefficients keep their current values. A capture in progress completes,
   and ``CAPTURE`` then reads done, since its status is held in the core
-  domain. An
-  AXI reset never starts a capture, a clear or a coefficient write.
+  domain. An AXI reset never starts a capture, a clear or a coefficient
+  write. A write whose handshake completes before the slave's registers take
+  their reset values acts, even at the last such edge (edge 2 in the example
+  above), and only its response may drop at the reset.
 - TDR reset. START clears at once. A BIST run stops, and the macros return to
   the functional logic within three core_clk cycles.
 

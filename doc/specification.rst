@@ -387,7 +387,11 @@ latch.
 Crossings. axi_clk and core_clk have a fixed phase and nothing between them is
 synchronized. Requests from the AXI domain to the core domain use toggles whose
 data is held until the toggle returns, and every such path is timed as an
-ordinary synchronous path. The TDR (test_clk0) and the BIST engine (core_clk)
+ordinary synchronous path. The toggles that start a coefficient access, a capture
+command and a histogram clear are set to 0 by the core reset, not by the AXI
+reset, and the slave flips them even at the edge at which its AXI reset acts,
+so that a write whose handshake completed acts; the core logic reads them
+without regard to the AXI reset. The TDR (test_clk0) and the BIST engine (core_clk)
 cross through ``erft_sync`` on the start bit and on the done flag. The TDR
 captures done, pass and fail only while its own start bit and the synchronized
 done flag are both set and the engine shows a result (pass or a fail bit). The

@@ -12,7 +12,6 @@ module erft_adapt
 (
   input  logic                               clock,
   input  logic                               reset,
-  input  logic                               axi_reset,
   input  logic                               test_enable,
 
   // Settings
@@ -285,7 +284,7 @@ module erft_adapt
     coef_request_seen <= coef_request;
   end
 
-  assign coef_access = (coef_request != coef_request_seen) && !axi_reset && !reset;
+  assign coef_access = (coef_request != coef_request_seen) && !reset;
   assign coef_write_h = coef_access && request_write && !request_address[3];
   assign coef_write_l = coef_access && request_write && request_address[3];
   assign coef_acknowledge = coef_request_seen;

@@ -7,6 +7,12 @@
 // flip a toggle and hold address and data until the core flips its
 // acknowledge back, and the core reads all of these registers as timed paths,
 // because axi_clk is core_clk divided by two with aligned edges.
+//
+// The toggles that start a coefficient access, a capture command and a
+// histogram clear are not cleared by the AXI reset, and they flip even at the
+// edge at which the reset takes effect, so that a write whose handshake
+// completed just before that edge still acts (interface, "Resets"). The core
+// reset sets them to 0, while the core logic ignores them.
 module erft_axi_regs (
   input  logic        clock,
   input  logic        axi_reset,
@@ -186,6 +192,33 @@ module erft_axi_regs (
     endcase
   end
 
+  // Toggles to the core logic, flipped in COMPLETE under the same conditions
+  // as the actions above, whether or not the AXI reset acts at the same edge
+  logic write_acts;
+  logic coef_access;
+
+  assign write_acts = state == COMPLETE && taken && request_write && register_hit && strobe_full && index != ID_INDEX;
+  assign coef_access = state == COMPLETE && taken && register_hit && (index == COEF_H_INDEX || index == COEF_L_INDEX)
+                       && (!request_write || (strobe_full && !adapt_enable));
+
+  always_ff @(posedge clock) begin
+    if (core_reset) begin
+      coef_request <= 1'b0;
+      capture_command <= 1'b0;
+      histogram_command <= 1'b0;
+    end else begin
+      if (coef_access) begin
+        coef_request <= !coef_request;
+      end
+      if (write_acts && index == CAPTURE_INDEX) begin
+        capture_command <= !capture_command;
+      end
+      if (write_acts && index == HISTOGRAM_INDEX) begin
+        histogram_command <= !histogram_command;
+      end
+    end
+  end
+
   // Transaction control
   always_ff @(posedge clock) begin
     if (axi_reset) begin
@@ -198,11 +231,8 @@ module erft_axi_regs (
       s_axi_bresp <= OKAY;
       s_axi_rresp <= OKAY;
       s_axi_rdata <= '0;
-      coef_request <= 1'b0;
       capture_request <= 1'b0;
       histogram_request <= 1'b0;
-      capture_command <= 1'b0;
-      histogram_command <= 1'b0;
       adapt_enable <= 1'b0;
       monitor_enable <= 1'b0;
       monitor_sample <= '0;
@@ -277,18 +307,13 @@ module erft_axi_regs (
                   if (adapt_enable) begin
                     s_axi_bresp <= SLVERR;
                   end else begin
-                    coef_request <= !coef_request;
                     target <= TARGET_COEF;
                     s_axi_bvalid <= 1'b0;
                     state <= WAIT_CORE;
                   end
                 end
-                CAPTURE_INDEX: begin
-                  capture_command <= !capture_command;
-                end
-                default: begin
-                  histogram_command <= !histogram_command;
-                end
+                // CAPTURE and HISTOGRAM flip their toggles below
+                default: ;
               endcase
             end
           end else begin
@@ -308,7 +333,6 @@ module erft_axi_regs (
             end else if (!register_hit) begin
               s_axi_rresp <= DECERR;
             end else if (index == COEF_H_INDEX || index == COEF_L_INDEX) begin
-              coef_request <= !coef_request;
               target <= TARGET_COEF;
               s_axi_rvalid <= 1'b0;
               state <= WAIT_CORE;

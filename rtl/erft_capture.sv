@@ -50,7 +50,8 @@ module erft_capture
     command_seen <= capture_command;
   end
 
-  assign command = (capture_command != command_seen) && !axi_reset && !reset;
+  // The AXI reset leaves the command toggle alone, so it is not read here
+  assign command = (capture_command != command_seen) && !reset;
   assign arm = command && request_data[0];
   assign trigger = command && request_data[1] && (armed || request_data[0]) && !busy;
 

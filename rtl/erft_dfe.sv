@@ -330,7 +330,6 @@ module erft_dfe
   erft_adapt u_adapt (
     .clock              (core_clock),
     .reset              (core_reset),
-    .axi_reset          (axi_reset),
     .test_enable        (test_enable),
     .adapt_enable       (adapt_enable),
     .epoch_log2_setting (epoch_log2_setting),

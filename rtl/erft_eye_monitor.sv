@@ -155,7 +155,8 @@ module erft_eye_monitor
     command_seen <= histogram_command;
   end
 
-  assign clear = (histogram_command != command_seen) && !axi_reset && !reset && request_data[0];
+  // The AXI reset leaves the command toggle alone, so it is not read here
+  assign clear = (histogram_command != command_seen) && !reset && request_data[0];
 
   // Window reads wait for the hits in flight to finish
   logic        request_seen;
