@@ -543,9 +543,10 @@ clock muxes, ten top chains, clock tree stages"), the last change that the
 first layout pass called for. Since then, an RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit message.
 
-Seven changes were made after the freeze, each for a failing test. The first
-two answer the second design review (doc/design_review.rst), and the other
-five answer bench checks at the macro's ports that fail on release 1.0's RTL:
+Eight changes were made after the freeze, each for a failing test. The first
+two answer the second design review (doc/design_review.rst), the next five
+answer bench checks at the macro's ports that fail on release 1.0's RTL, and
+the last answers a bench check that fails after the fifth of those:
 
 .. list-table::
    :header-rows: 1
@@ -574,3 +575,6 @@ five answer bench checks at the macro's ports that fail on release 1.0's RTL:
    * - 1e4435c
      - a level collision holds back only the levels involved
      - run ``epochs``: levels -20, -10, 120, 125 never moved again
+   * - 99147eb
+     - a write whose handshake completes as an AXI reset begins acts
+     - run ``reset_axi``: 9 of 24 writes held through an AXI reset completed their handshake and did nothing

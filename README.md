@@ -49,7 +49,7 @@ at SS and func hold -13.7 ps at FF, where release 1.0's read -29.1 and
 -18.1 ps before its ECO; the slew misses are clock leaves that the ECO's
 slew repair would have buffered. scripts/final_checks.sh fails flat timing in every mode (func setup -59.1 ps at SS, func hold -17.5 ps at FF), two cases of the top's clock aging, and the test-mode input budgets against the tile's insertion delay: the new tile's clock arrives at 238.6 ps at SS, 1.6 ps past the SDCs' bound of 237 ps, so that check and its bad-input test (which first checks the good input) failed. The bound is 239 ps at HEAD, which passes both against run top-21's tile; no layout has been built with it. Each miss is in
 signoff/pending with its figure and what was tried. The RTL was frozen at
-commit ea7f29c; the seven changes since, each for a failing test, are listed
+commit ea7f29c; the eight changes since, each for a failing test, are listed
 in doc/specification.rst ("RTL freeze"). Each figure below names the run
 that made it (runs/README.rst).
 
