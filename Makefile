@@ -7,6 +7,9 @@
 # its capture session with 4_cts.odb already written by the flow's do-cts).
 .DELETE_ON_ERROR:
 
+# New sessions that an ECO may start for its route (flow/eco_run.sh)
+ECO_RESTARTS ?= 3
+
 include flow/tile.mk
 include flow/top.mk
 include tests/xcheck/xcheck.mk

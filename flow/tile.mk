@@ -53,7 +53,7 @@ TILE_PLACE_ABSTRACT = $(TILE_BUILD)/abstract_place
 tile_abstract_stamp = $(shell echo "$(1) $(2)" | flow/stamp.sh $(TILE_STAMPS)/$(3) \
   /dev/stdin flow/erft_tile/abstract.tcl constraints/erft_tile/abstract.sdc)
 TILE_ECO_RESULTS = $(TILE_BUILD)/results/asap7/erft_tile/eco
-TILE_ECO_STAMP := $(call tile_stamp,eco,flow/erft_tile/config.mk flow/common/eco.tcl)
+TILE_ECO_STAMP := $(call tile_stamp,eco,flow/erft_tile/config.mk flow/common/eco.tcl flow/eco_run.sh)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-place-abstract tile-clean
 
@@ -114,8 +114,9 @@ tile-eco: $(TILE_ECO_RESULTS)/6_final.gds
 
 $(TILE_ECO_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_route.odb $(TILE_ECO_STAMP)
 	rm -f $@
-	ECO_RESULTS=$(TILE_ECO_RESULTS) ECO_HOLD_MARGIN=6 ECO_DESIGN=1 ECO_SETUP=0 \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	flow/eco_run.sh $(TILE_ECO_RESULTS) 5_4_eco $(ECO_RESTARTS) \
+	  env ECO_RESULTS=$(TILE_ECO_RESULTS) ECO_HOLD_MARGIN=6 ECO_DESIGN=1 ECO_SETUP=0 \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 	test -f $@
 
 $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/5_route.odb $(TILE_FINAL_STAMP)

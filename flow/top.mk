@@ -40,6 +40,13 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # with TOP_ICG_VIEW=signoff, which no routed layout has been built with yet;
 # by default it reads the kit's files, as release 1.0 did.
 TOP_ICG_VIEW ?= kit
+# The tree stage's hold repairs in shift and capture read the copies whatever
+# TOP_ICG_VIEW is: with the kit's files the timer passes no clock through a
+# gate whose SE is held at 1, so those sessions never saw the registers behind
+# the clock gates, and sign-off then missed hold on them in both test modes
+# (runs/top-route.rst, "Causes of the test-mode hold misses, read on run
+# top-18", cause 2). In func, SE is 0 and the two views time alike.
+TOP_TEST_HOLD_ICG_VIEW ?= signoff
 TOP_ICG_LIB_DIR := $(TOP_BUILD)/lib_icg
 TOP_ICG_SOURCES := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_*.lib))
 TOP_ICG_LIBS := $(shell flow/common/icg_libs.sh $(TOP_ICG_LIB_DIR) $(TOP_ICG_SOURCES) || echo FAILED)
@@ -51,10 +58,10 @@ $(error no sequential Liberty files under $(FLOW_HOME)/platforms/asap7/lib/NLDM)
 endif
 
 # The flow and own sessions with a given set of tile libraries: $(1) slow,
-# $(2) fast, $(3) typical
+# $(2) fast, $(3) typical; $(4), where given, is the clock-gate view
 top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
-  TOP_ICG_LIB_DIR=$(if $(filter signoff,$(TOP_ICG_VIEW)),$(TOP_ICG_LIB_DIR)) \
+  TOP_ICG_LIB_DIR=$(if $(filter signoff,$(or $(4),$(TOP_ICG_VIEW))),$(TOP_ICG_LIB_DIR)) \
   TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(1) TILE_LIB_FAST=$(2) \
   TILE_GDS=$(TILE_GDS) TILE_LATENCY=$(TILE_ABSTRACT)/erft_tile_slow.latency \
   VERILOG_FILES="$(TOP_VERILOG)" DONT_USE_CELLS="$(TOP_DONT_USE)"
@@ -64,6 +71,7 @@ top_openroad = cd $(TOP_BUILD) && TOP_BUILD=$(TOP_BUILD) TOP_RESULTS=$(TOP_RESUL
   openroad -exit -no_init -threads 8
 TOP_ORFS = $(call top_orfs,$(TILE_LIB_SLOW),$(TILE_LIB_FAST))
 TOP_ORFS_PLACE = $(call top_orfs,$(TILE_PLACE_LIB_SLOW),$(TILE_PLACE_LIB_FAST))
+TOP_ORFS_TEST_HOLD = $(call top_orfs,$(TILE_LIB_SLOW),$(TILE_LIB_FAST),,$(TOP_TEST_HOLD_ICG_VIEW))
 TOP_OPENROAD = $(call top_openroad,$(TILE_LIB_SLOW),$(TILE_LIB_FAST),$(TILE_LIB_TYPICAL))
 TOP_OPENROAD_PLACE = $(call top_openroad,$(TILE_PLACE_LIB_SLOW),$(TILE_PLACE_LIB_FAST),$(TILE_PLACE_LIB_TYPICAL))
 
@@ -85,7 +93,7 @@ TOP_IR_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/ir $(addprefix $(TOP_SCRIPTS
 TOP_CHECK_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/check $(TOP_SCRIPTS)/check.tcl)
 TOP_TIMING_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/timing $(TOP_SCRIPTS)/timing.tcl $(TOP_SDC))
 TOP_IMAGE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/image $(TOP_SCRIPTS)/image.tcl)
-TOP_CTS_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS)/cts_pre.tcl $(TOP_SCRIPTS)/cts_post.tcl \
+TOP_CTS_STAMP := $(shell echo '$(TOP_TEST_HOLD_ICG_VIEW)' | flow/stamp.sh $(TOP_STAMPS)/cts /dev/stdin $(TOP_CONFIG) $(TOP_SCRIPTS)/cts_pre.tcl $(TOP_SCRIPTS)/cts_post.tcl \
   flow/common/cts_pre.tcl flow/common/clock_balance.tcl flow/common/scan_stitch.tcl $(TOP_SCRIPTS)/test_hold.tcl $(TOP_SCRIPTS)/clock_routed.tcl $(TOP_SDC) $(TILE_ABSTRACT)/erft_tile_slow.latency \
   $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_FINAL_LEF) scripts/compare_lef.py)
 # The stage's settings are stamped as text, so that other edits of this file
@@ -143,10 +151,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_STAMP)
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/clock_routed.tcl RUN_LOG_NAME_STEM=4_1b_clock_routed
 	test -f $(TOP_RESULTS)/4_cts_routed.odb || { rm -f $@; exit 1; }
 	TEST_MODE=shift TEST_HOLD_FROM=4_cts_routed.odb TEST_HOLD_TO=4_cts_shift.odb \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/test_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_shift
+	  $(TOP_ORFS_TEST_HOLD) run RUN_SCRIPT=$(TOP_SCRIPTS)/test_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_shift
 	test -f $(TOP_RESULTS)/4_cts_shift.odb || { rm -f $@; exit 1; }
 	TEST_MODE=capture TEST_HOLD_FROM=4_cts_shift.odb TEST_HOLD_TO=4_cts_capture.odb \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/test_hold.tcl RUN_LOG_NAME_STEM=4_3_hold_capture
+	  $(TOP_ORFS_TEST_HOLD) run RUN_SCRIPT=$(TOP_SCRIPTS)/test_hold.tcl RUN_LOG_NAME_STEM=4_3_hold_capture
 	test -f $(TOP_RESULTS)/4_cts_capture.odb || { rm -f $@; exit 1; }
 	mv $(TOP_RESULTS)/4_cts_capture.odb $@
 
@@ -208,10 +216,10 @@ TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/erft_dfe/eco
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_TEST_HOLD_MARGIN ?= 20
 TOP_ECO_ROUNDS ?= 2
-TOP_ECO_STAMP := $(shell echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(TOP_UNTIMED_SETTINGS)" | \
-  flow/stamp.sh $(TOP_STAMPS)/eco /dev/stdin flow/common/eco.tcl $(addprefix $(TOP_SCRIPTS)/,eco.tcl untimed_nets.tcl))
+TOP_ECO_STAMP := $(shell echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(ECO_RESTARTS) $(TOP_UNTIMED_SETTINGS)" | \
+  flow/stamp.sh $(TOP_STAMPS)/eco /dev/stdin flow/common/eco.tcl flow/eco_run.sh $(addprefix $(TOP_SCRIPTS)/,eco.tcl untimed_nets.tcl))
 TOP_ECO_TEST_STAMP := $(shell echo "$(TOP_ECO_TEST_HOLD_MARGIN)" | flow/stamp.sh $(TOP_STAMPS)/eco_test /dev/stdin \
-  flow/common/eco.tcl $(TOP_SCRIPTS)/eco.tcl constraints/erft_dfe/shift.sdc constraints/erft_dfe/capture.sdc)
+  flow/common/eco.tcl flow/eco_run.sh $(TOP_SCRIPTS)/eco.tcl constraints/erft_dfe/shift.sdc constraints/erft_dfe/capture.sdc)
 # The port registers' clock (flow/erft_dfe/port_clock.tcl): the output
 # registers of core_clk, the specification's 5% of the period from their mean
 # less a guard of 15 ps, and 10 ps of setup kept at each register whose leaf
@@ -219,7 +227,7 @@ TOP_ECO_TEST_STAMP := $(shell echo "$(TOP_ECO_TEST_HOLD_MARGIN)" | flow/stamp.sh
 TOP_PORT_CLOCK_SETTINGS := ECO_PORT_BALANCE="fec_symbol* fec_valid" ECO_PORT_SKEW_LIMIT=47.06 ECO_PORT_SKEW_GUARD=15 \
   ECO_PORT_SETUP_MARGIN=10
 TOP_ECO_CLOCK_STAMP := $(shell echo '$(TOP_ECO_HOLD_MARGIN) $(TOP_PORT_CLOCK_SETTINGS)' | flow/stamp.sh $(TOP_STAMPS)/eco_clock /dev/stdin \
-  flow/common/eco.tcl $(addprefix $(TOP_SCRIPTS)/,eco.tcl eco_clock.tcl port_clock.tcl untimed_nets.tcl))
+  flow/common/eco.tcl flow/eco_run.sh $(addprefix $(TOP_SCRIPTS)/,eco.tcl eco_clock.tcl port_clock.tcl untimed_nets.tcl))
 TOP_ECO = ECO_RESULTS=$(TOP_ECO_RESULTS) $(TOP_ORFS) $(TOP_UNTIMED_SETTINGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl
 
 .PHONY: top-eco
@@ -227,16 +235,17 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/5_route_func.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_STAMP)
 	rm -f $@
-	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=1 ECO_SETUP=1 ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_TO=5_route_func \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco
+	flow/eco_run.sh $(TOP_ECO_RESULTS) 5_4_eco $(ECO_RESTARTS) \
+	  env ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=1 ECO_SETUP=1 ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_TO=5_route_func \
+	  $(TOP_ECO)
 	test -f $@
 
 $(TOP_ECO_RESULTS)/5_route_clock.odb: $(TOP_ECO_RESULTS)/5_route_func.odb $(TOP_ECO_CLOCK_STAMP)
 	rm -f $@
-	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=1 ECO_ROUNDS=1 ECO_FROM=$< \
+	flow/eco_run.sh $(TOP_ECO_RESULTS) 5_5_eco_clock $(ECO_RESTARTS) \
+	  env ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=1 ECO_ROUNDS=1 ECO_FROM=$< \
 	  ECO_SDC=$(TOP_ECO_RESULTS)/5_route_func.sdc ECO_TO=5_route_clock $(TOP_PORT_CLOCK_SETTINGS) \
-	  ECO_RESULTS=$(TOP_ECO_RESULTS) $(TOP_ORFS) $(TOP_UNTIMED_SETTINGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_clock.tcl \
-	  RUN_LOG_NAME_STEM=5_5_eco_clock
+	  ECO_RESULTS=$(TOP_ECO_RESULTS) $(TOP_ORFS) $(TOP_UNTIMED_SETTINGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_clock.tcl
 	test -f $@
 
 # The AXI registers' clock in the test modes (flow/erft_dfe/test_clock.tcl,
@@ -246,14 +255,14 @@ $(TOP_ECO_RESULTS)/5_route_clock.odb: $(TOP_ECO_RESULTS)/5_route_func.odb $(TOP_
 TOP_TEST_CLOCK_SETTINGS := ECO_TEST_CLOCK_CELLS=6 ECO_TEST_SYNC_CELLS=2
 TOP_ECO_TEST_CLOCK_STAMP := $(shell echo '$(TOP_ECO_HOLD_MARGIN) $(TOP_TEST_CLOCK_SETTINGS)' | \
   flow/stamp.sh $(TOP_STAMPS)/eco_test_clock /dev/stdin \
-  flow/common/eco.tcl $(addprefix $(TOP_SCRIPTS)/,eco.tcl eco_test_clock.tcl test_clock.tcl untimed_nets.tcl))
+  flow/common/eco.tcl flow/eco_run.sh $(addprefix $(TOP_SCRIPTS)/,eco.tcl eco_test_clock.tcl test_clock.tcl untimed_nets.tcl))
 
 $(TOP_ECO_RESULTS)/5_route_test_clock.odb: $(TOP_ECO_RESULTS)/5_route_func.odb $(TOP_ECO_TEST_CLOCK_STAMP)
 	rm -f $@
-	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=0 ECO_ROUNDS=1 ECO_FROM=$< \
+	flow/eco_run.sh $(TOP_ECO_RESULTS) 5_5_eco_test_clock $(ECO_RESTARTS) \
+	  env ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=0 ECO_ROUNDS=1 ECO_FROM=$< \
 	  ECO_SDC=$(TOP_ECO_RESULTS)/5_route_func.sdc ECO_TO=5_route_test_clock $(TOP_TEST_CLOCK_SETTINGS) \
-	  ECO_RESULTS=$(TOP_ECO_RESULTS) $(TOP_ORFS) $(TOP_UNTIMED_SETTINGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_test_clock.tcl \
-	  RUN_LOG_NAME_STEM=5_5_eco_test_clock
+	  ECO_RESULTS=$(TOP_ECO_RESULTS) $(TOP_ORFS) $(TOP_UNTIMED_SETTINGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_test_clock.tcl
 	test -f $@
 
 # The port registers' balance is left out unless TOP_ECO_PORT_CLOCK=1, and
@@ -266,9 +275,10 @@ TOP_ECO_BEFORE_TEST := $(TOP_ECO_RESULTS)/$(if $(filter 1,$(TOP_ECO_PORT_CLOCK))
 
 $(TOP_ECO_RESULTS)/5_route_capture.odb: $(TOP_ECO_BEFORE_TEST) $(TOP_ECO_TEST_STAMP)
 	rm -f $@
-	ECO_HOLD_MARGIN=$(TOP_ECO_TEST_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=0 ECO_FROM=$< \
+	flow/eco_run.sh $(TOP_ECO_RESULTS) 5_6_eco_capture $(ECO_RESTARTS) \
+	  env ECO_HOLD_MARGIN=$(TOP_ECO_TEST_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=0 ECO_FROM=$< \
 	  ECO_SDC=$(CURDIR)/constraints/erft_dfe/capture.sdc ECO_TO=5_route_capture \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_6_eco_capture
+	  $(TOP_ECO)
 	test -f $@
 
 # The test-mode sessions are left out unless TOP_ECO_TEST=1, and the func
@@ -288,9 +298,10 @@ ifeq ($(TOP_ECO_TEST),1)
 # constraints, which the finishing stages read.
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_route_capture.odb $(TOP_ECO_TEST_STAMP)
 	rm -f $@ $(TOP_ECO_RESULTS)/5_route_shift.odb
-	ECO_HOLD_MARGIN=$(TOP_ECO_TEST_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=0 ECO_FROM=$< \
+	flow/eco_run.sh $(TOP_ECO_RESULTS) 5_7_eco_shift $(ECO_RESTARTS) \
+	  env ECO_HOLD_MARGIN=$(TOP_ECO_TEST_HOLD_MARGIN) ECO_DESIGN=0 ECO_SETUP=0 ECO_FROM=$< \
 	  ECO_SDC=$(CURDIR)/constraints/erft_dfe/shift.sdc ECO_TO=5_route_shift \
-	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_7_eco_shift
+	  $(TOP_ECO)
 	test -f $(TOP_ECO_RESULTS)/5_route_shift.odb
 	mv $(TOP_ECO_RESULTS)/5_route_shift.odb $@
 	cp $(TOP_ECO_RESULTS)/5_route_func.sdc $(TOP_ECO_RESULTS)/5_route.sdc

@@ -12,14 +12,25 @@
 # time paths that the flow's constraints leave out repairs hold in each of
 # them, a session a mode, since one constraints file read over another adds to
 # it.
+#
+# A route that stops or leaves markers is started again in a new session:
+# the router keeps its own copy of the design between calls, and in run
+# top-21's ECO a second route in the session that had stopped on DRT-1231
+# began with 4,070 markers and ended with 427 that no pass moved. The session
+# gives every net back the wire that it had before the route, drops the wires
+# of the nets that the router named (DRT-1231, DRT-0206 or a marker), and
+# writes that database with the round's number as ECO_RESULTS/eco_restart.odb
+# and .tcl. The make rule then runs the script again with ECO_RESUME set to
+# that name's stem, which routes the round and goes on with the next.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-if {[info exists ::env(ECO_FROM)]} {
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) ne ""}]
+if {$resume || [info exists ::env(ECO_FROM)]} {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db {*}[hier_options] $::env(ECO_FROM)
+  read_db {*}[hier_options] [expr {$resume ? "$::env(ECO_RESUME).odb" : $::env(ECO_FROM)}]
   set ::clock_tree_built 1
-  read_sdc $::env(ECO_SDC)
+  read_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "$::env(RESULTS_DIR)/5_route.sdc"}]
   source $::env(PLATFORM_DIR)/setRC.tcl
 } else {
   load_design 5_route.odb 5_route.sdc
@@ -70,8 +81,10 @@ proc report_slack {label} {
 }
 
 # Parasitics of the routed wires
-extract_corners $out/eco_before.spef
-report_slack before
+if {!$resume} {
+  extract_corners $out/eco_before.spef
+  report_slack before
+}
 
 # Clock nets lose their non-default rule
 # Routed again as it stands, with no cell changed, run tile-8's routed tile
@@ -146,6 +159,7 @@ proc worst_slack_ps {kind} {
 # further round repairs on the extraction of the routed round, and runs while
 # setup (where ECO_SETUP is set) or hold misses after the route, up to
 # ECO_ROUNDS rounds (1 unless set).
+set ::fastroute_read 0
 proc eco_round {round} {
   global block
   # Cells as they stand
@@ -156,8 +170,9 @@ proc eco_round {round} {
 
   # Setup, then hold with delay cells, the other cells fixed in place
   remove_fillers
-  if {$round == 1} {
+  if {!$::fastroute_read} {
     uplevel #0 [list source $::env(FASTROUTE_TCL)]
+    set ::fastroute_read 1
   }
   global_route -start_incremental
   if {$::env(ECO_DESIGN)} {
@@ -223,97 +238,139 @@ proc eco_round {round} {
   if {$new_cells == 0 && [dict size $touched] == 0} {
     puts "ECO round $round: no cell changed, the route stands"
   } else {
-    # The router can stop with DRT-1231 on a pin of a net that the ECO did not
-    # touch, whose old wire then blocks its only access. That net loses its wire
-    # too and the route starts again, a few times at most. DRT-0206 is handled
-    # the same way.
-    set kept {}
-    foreach net [$block getNets] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        set copy [odb::dbWire_create $block]
-        $copy append $wire
-        dict set kept $net $copy
-      }
+    eco_route $round
+  }
+  eco_finish $round
+}
+
+# Writes the database for a new session's route of this round, with every
+# net's wire from before the route except those of the nets in `dropped`
+proc write_restart {round kept dropped reason} {
+  global block
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    set dropped {}
-    set retries 0
-    while 1 {
-      set log_start [stage_log_size]
-      utl::teeStringBegin
-      set failed [catch route_eco message]
-      set route_log [utl::teeStringEnd]
-      if {!$failed} {
-        break
-      }
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-      # DRT-0206 (run top-10's ECO: "checkConnectivity break, net core_clk")
-      # names a net whose old and new wires did not join: it loses its wire
-      # and the route starts again, as above.
-      # The router prints that line on standard output, not through the
-      # logger, so it is read from this stage's log file.
-      set breaks [regexp -all -inline {checkConnectivity break, net (\S+)} [stage_log_since $log_start]]
-      if {(![llength $pins] && ![llength $breaks]) || [incr retries] > 4} {
-        error "ECO route stopped: $message"
-      }
-      # The stopped pass may have written part of its wires, so every net
-      # gets back the wire that it had before the first attempt, and the nets
-      # named so far lose theirs. This did not help run top-21's ECO, whose
-      # route after the restart ended with the same 427 markers with and
-      # without it.
-      foreach {line name} $breaks {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ ""} $name]]
-        }
-        if {$net eq "NULL"} {
-          error "ECO route stopped on a break in $name, which names no net"
-        }
-        puts "ECO: $name did not connect, so it is routed again"
-        dict set dropped [$net getName] $net
-      }
-      foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-          set iterm [$block findITerm [string map {\\ ""} $pin]]
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-          error "ECO route stopped at $pin, which names no connected pin"
-        }
-        set net [$iterm getNet]
-        puts "ECO: $pin has no access point, so [$net getName] is routed again"
-        dict set dropped [$net getName] $net
-      }
-      foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        if {[dict exists $kept $net] && ![dict exists $dropped [$net getName]]} {
-          set copy [odb::dbWire_create $block]
-          $copy append [dict get $kept $net]
-          $copy attach $net
-        }
-      }
-    }
-    foreach copy [dict values $kept] {
-      odb::dbWire_destroy $copy
-    }
-    puts "ECO round $round: routed after $retries restarts"
-    set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-    if {![file exists $drc_report]} {
-      error "ECO route wrote no $drc_report"
-    }
-    set report [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-    if {$markers > 0} {
-      error "ECO route left $markers violations, see $drc_report"
-    }
-    if {![design_is_routed]} {
-      error "ECO left unrouted nets"
+    if {[dict exists $kept $net] && ![dict exists $dropped [$net getName]]} {
+      set copy [odb::dbWire_create $block]
+      $copy append [dict get $kept $net]
+      $copy attach $net
     }
   }
+  foreach copy [dict values $kept] {
+    odb::dbWire_destroy $copy
+  }
+  foreach net [dict values $dropped] {
+    puts "ECO: [$net getName] loses its wire for the new session's route"
+  }
+  write_db $::out/eco_restart.odb
+  set state [open $::out/eco_restart.tcl w]
+  puts $state "set ::resume_round $round"
+  close $state
+  error "ECO route of round $round: $reason; [dict size $dropped] nets lose their wires, and the route starts again in a new session from $::out/eco_restart.odb"
+}
 
+proc find_net_named {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  return $net
+}
+
+# Routes the nets without wires and repairs around markers. The router can
+# stop with DRT-1231 on a pin of a net that the ECO did not touch, whose old
+# wire then blocks its only access, or with DRT-0206 (run top-10's ECO:
+# "checkConnectivity break, net core_clk") on a net whose old and new wires
+# did not join; it can also end with markers. Each case goes to a new session
+# (write_restart), up to ECO_RESTARTS times (the make rule counts them).
+proc eco_route {round} {
+  global block
+  set kept {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      dict set kept $net $copy
+    }
+  }
+  set log_start [stage_log_size]
+  utl::teeStringBegin
+  set failed [catch route_eco message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    # The router prints the DRT-0206 line on standard output, not through the
+    # logger, so it is read from this stage's log file.
+    set breaks [regexp -all -inline {checkConnectivity break, net (\S+)} [stage_log_since $log_start]]
+    if {![llength $pins] && ![llength $breaks]} {
+      error "ECO route stopped: $message"
+    }
+    set dropped {}
+    foreach {line name} $breaks {
+      set net [find_net_named $name]
+      if {$net eq "NULL"} {
+        error "ECO route stopped on a break in $name, which names no net"
+      }
+      puts "ECO: $name did not connect"
+      dict set dropped [$net getName] $net
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $pin]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO route stopped at $pin, which names no connected pin"
+      }
+      puts "ECO: $pin has no access point"
+      dict set dropped [[$iterm getNet] getName] [$iterm getNet]
+    }
+    write_restart $round $kept $dropped "the router stopped ($message)"
+  }
+  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  if {![file exists $drc_report]} {
+    error "ECO route wrote no $drc_report"
+  }
+  set report [open $drc_report]
+  set text [read $report]
+  close $report
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  if {$markers > 0} {
+    # The signal nets that the markers name
+    set dropped {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      # Split on blanks, not as a Tcl list, which would take the escapes
+      # out of names such as stat_level\[8\]
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regexp {^net:(.+)$} $source -> name]} {
+          continue
+        }
+        set net [find_net_named $name]
+        if {$net eq "NULL"} {
+          error "ECO route: a marker names $name, which names no net"
+        }
+        if {[$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        dict set dropped [$net getName] $net
+      }
+    }
+    file copy -force $drc_report $::out/eco_round${round}_drc.rpt
+    write_restart $round $kept $dropped "$markers markers left ($::out/eco_round${round}_drc.rpt)"
+  }
+  foreach copy [dict values $kept] {
+    odb::dbWire_destroy $copy
+  }
+  if {![design_is_routed]} {
+    error "ECO left unrouted nets"
+  }
+  puts "ECO round $round: routed"
+}
+
+proc eco_finish {round} {
   # Fill and supplies again
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -324,8 +381,17 @@ proc eco_round {round} {
 }
 
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
-set round 1
-eco_round $round
+if {$resume} {
+  # The round that a session before this one placed, routed again here
+  source $::env(ECO_RESUME).tcl
+  set round $::resume_round
+  puts "ECO round $round: route from $::env(ECO_RESUME).odb"
+  eco_route $round
+  eco_finish $round
+} else {
+  set round 1
+  eco_round $round
+}
 while {$round < $rounds && (($::env(ECO_SETUP) && [worst_slack_ps max] < 0) || [worst_slack_ps min] < 0)} {
   incr round
   eco_round $round

@@ -92,12 +92,14 @@ With it the tile as release 1.0 built it read 0.448% of drop against its
 instead of 5.4 (runs/tile-route.rst).
 
 The top's flow reads the kit's sequential Liberty files by default, as
-release 1.0 did. `TOP_ICG_VIEW=signoff` makes it read the copies that
-`flow/common/icg_libs.sh` writes, whose clock gates pass the clock where SE
-is held at 1, as sign-off reads them; run top-20 took the top through its
-tree stage that way (about 2,500 more hold buffers, not routed). The
-project's flat timing, clock aging and scan_en timing checks always read the
-copies. Two ECO sessions are kept in the tree but are not part of `make
+release 1.0 did, except in the tree stage's hold repairs in shift and
+capture, which read the copies that `flow/common/icg_libs.sh` writes
+(`TOP_TEST_HOLD_ICG_VIEW=signoff`, the default). The copies' clock gates
+pass the clock where SE is held at 1, as sign-off reads them, so those
+repairs see the registers behind the clock gates in the test modes; in func
+the two views time alike. `TOP_ICG_VIEW=signoff` makes every stage read the
+copies. The project's flat timing, clock aging and scan_en timing checks
+always read the copies. Two ECO sessions are kept in the tree but are not part of `make
 signoff`: the AXI test clock session (`TOP_ECO_TEST_CLOCK=1`,
 `flow/erft_dfe/test_clock.tcl`) and the capture session after it, which
 ran by hand at commit 22da9fb on a copy of run top-19's func database
