@@ -7,8 +7,9 @@
 # its capture session with 4_cts.odb already written by the flow's do-cts).
 .DELETE_ON_ERROR:
 
-# New sessions that an ECO may start for its route (flow/eco_run.sh)
-ECO_RESTARTS ?= 3
+# New sessions that an ECO may start for its route before a last one that
+# routes every signal net again (flow/eco_run.sh)
+ECO_RESTARTS ?= 1
 
 include flow/tile.mk
 include flow/top.mk

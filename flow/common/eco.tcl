@@ -21,7 +21,10 @@
 # of the nets that the router named (DRT-1231, DRT-0206 or a marker), and
 # writes that database with the round's number as ECO_RESULTS/eco_restart.odb
 # and .tcl. The make rule then runs the script again with ECO_RESUME set to
-# that name's stem, which routes the round and goes on with the next.
+# that name's stem, which routes the round and goes on with the next. With
+# ECO_FULL_ROUTE set as well, that session destroys every signal net's wire
+# and routes the whole level as the flow's detailed route does (the guides
+# stand in the database), and stops on any marker.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) ne ""}]
@@ -284,9 +287,45 @@ proc find_net_named {name} {
 # wire then blocks its only access, or with DRT-0206 (run top-10's ECO:
 # "checkConnectivity break, net core_clk") on a net whose old and new wires
 # did not join; it can also end with markers. Each case goes to a new session
-# (write_restart), up to ECO_RESTARTS times (the make rule counts them).
+# (write_restart), up to ECO_RESTARTS times (the make rule counts them), and then to a
+# session that routes the whole level (ECO_FULL_ROUTE).
+proc route_full {} {
+  global block
+  set wires 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+  }
+  puts "ECO: $wires wires destroyed, every signal net is routed again"
+  set args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$args
+}
+
 proc eco_route {round} {
   global block
+  if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) eq "1"} {
+    route_full
+    set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+    if {![file exists $drc_report]} {
+      error "ECO whole route wrote no $drc_report"
+    }
+    set report [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    if {$markers > 0} {
+      error "ECO whole route left $markers violations, see $drc_report"
+    }
+    if {![design_is_routed]} {
+      error "ECO whole route left unrouted nets"
+    }
+    puts "ECO round $round: routed whole"
+    return
+  }
   set kept {}
   foreach net [$block getNets] {
     set wire [$net getWire]
