@@ -450,3 +450,62 @@ which stood through the next passes. So the partial wires were not the
 cause, and what holds the 427 markers was not found. That run was stopped,
 and the top was signed off without its ECO (``make signoff
 TOP_SIGNOFF_ECO=0``, commit 5b162c3; runs/top-route.rst, "Run top-21").
+
+Restarts in a new session, and a whole route as the last resort
+---------------------------------------------------------------
+
+Read again, run top-21's ECO log (build/erft_dfe/logs of its clone,
+5_4_eco.log) shows the first attempt at 0 markers after 10% of its first
+pass, then DRT-1231 and 426 markers at 20%, all 427 final markers lie in one
+band (x 12 to 272 um, y 120 to 191 um), and the pass after the in-session
+restart found 4,070 markers spread over the whole die (about 400 for each
+tenth). The router keeps its own copy of the design between calls in one
+session, and a pass that stopped on an error leaves that copy as it was, so
+a second route in the same session does not start from the database that
+the restart wrote. That reading was not proved in the router's source; the
+new scheme avoids it in any case.
+
+flow/common/eco.tcl now ends a session whose route stops (DRT-1231,
+DRT-0206) or leaves markers: it gives every net back its wire from before
+the route, drops the wires of the nets that the router or the markers name
+(supplies excepted), writes that database as eco_restart.odb with a .tcl
+file that holds the round's number, and stops with an error.
+flow/eco_run.sh then runs the same make call with ECO_RESUME set, which
+reads that database, routes the round and goes on with the next round. If
+``ECO_RESTARTS`` (1) such sessions also fail, a last session from the
+latest restart database routes every signal net again (``ECO_FULL_ROUTE``),
+as the flow's detailed route did, and fails on any marker.
+
+Tried before run top-22 (commit 6578fd6 and 630d264), on run tile-15's routed
+tile (build/erft_tile of run top-21's clone, copied), with the flow's run
+target at 8 and 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Start
+     - Result
+   * - a resumed session (ECO_RESUME)
+     - the flow's routed tile with its 39,133 fillers removed and the wires
+       of 39 signal nets destroyed
+     - 44 markers after the first pass, 0 after the second; filled,
+       extracted, setup -11.9 ps and hold +20.1 ps at SS (no repair ran, so
+       the flow's own figures), database written
+   * - markers left (the router replaced by a report with one marker on
+       ``delay\[4\].stage\[41\]`` and VSS)
+     - the same database
+     - that net's wire dropped (VSS left alone), eco_restart.odb and
+       eco_restart.tcl written, session stopped; the first version read the
+       marker's escaped name as a Tcl list and stopped on "names no net",
+       so names are now split on blanks
+   * - a whole route (ECO_RESUME with ECO_FULL_ROUTE=1, 6 threads, beside
+       other runs)
+     - the same database as the first case
+     - 32,282 wires destroyed; markers 10,723, 1,763, 1,235, 19 and 0 after
+       five passes in about 15 minutes; setup -14.6 ps and hold +23.3 ps at
+       SS, +5.5 ps at FF, on the extraction; database written
+   * - flow/eco_run.sh with a stand-in session that leaves a restart twice
+     - none
+     - the first call, one new session, then the whole-route session, which
+       wrote the result; with a third restart it stops with an error

@@ -61,8 +61,12 @@ paths were not traced further in this run.
 Reset faults in the bench
 -------------------------
 
-``tests/bench/bad_reset_ready.sh`` builds the bench on the RTL and on six
-copies with a reset fault each, and runs the reset tests on them. Its first
+``tests/bench/bad_reset_ready.sh`` builds the bench on the RTL and on seven
+copies with a reset fault each, and runs the reset tests on them. On commit
+630d264 with the seventh copy (the AXI reset clears the command toggles),
+beside run top-22's first stages, it ended with exit status 0 and the
+lines below plus ``caught: command toggles cleared by the AXI reset
+(reset_axi)``. Its first
 run after the SRAM model began to count bank enables stopped at a 25-minute
 time-out with no full result. It was run again to the end at commit 4ccfa9d
 (23 min 43 s, exit status 0):

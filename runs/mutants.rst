@@ -339,3 +339,26 @@ For 90, 101 and 108 our reading is that the top changes the coefficient
 lines only with the update strobe and raises ``state_valid_in`` only for
 valid words, so none of the three shows at the macro's ports. This reading
 was not proved, and no test was written for them.
+
+After the sixth change (commit 99147eb)
+---------------------------------------
+
+``signoff run signoff/erft_dfe.toml --only lock,design,bench,coverage,mutants
+-j 4`` on commit 630d264 (the RTL of 99147eb, beside run top-22's first
+stages) passed all five checks, mutants in 1,234 s, and left only the
+equivalent survivor 30:
+
+::
+
+   PASS  bench        16 of 16 items passed, 344 s
+   PASS  coverage     3 of 3 items passed, 370 s
+   PASS  mutants      2 of 2 items passed, 1234 s
+           note: all: set aside by rule, without proof, and redrawn: 16, 21. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 30 (all): rtl/erft_threshold_builder.sv:75: bit 6 of ... inverted in 'value < -128'
+
+``tests/bench/bad_reset_ready.sh`` gained a copy in which the AXI reset
+clears the three command toggles again. Its first run caught it in the
+reset_axi run, but with decisions that differ from the model's (a toggle
+that the AXI reset moves back is taken as a coefficient write) rather than
+with the message that the script expected, so it counted the copy as
+missed and exited 1; the script now accepts either message.

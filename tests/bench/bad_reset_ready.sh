@@ -134,14 +134,14 @@ expect_failure late_output reset_handshake "output register reset a cycle late" 
 # The capture engine drops commands for six cycles after a core reset, so
 # the ARM that waited through the reset is lost
 derive $work/lost_arm "$replace_py
-replace('erft_capture.sv', '''  assign command = (capture_command != command_seen) && !axi_reset && !reset;
+replace('erft_capture.sv', '''  assign command = (capture_command != command_seen) && !reset;
 ''', '''  logic [5:0] reset_recent;
 
   always_ff @(posedge clock) begin
     reset_recent <= {reset_recent[4:0], reset};
   end
 
-  assign command = (capture_command != command_seen) && !axi_reset && !reset && !(|reset_recent);
+  assign command = (capture_command != command_seen) && !reset && !(|reset_recent);
 ''')
 "
 build lost_arm $work/lost_arm
@@ -186,4 +186,16 @@ replace('erft_adapt.sv', '''    coef_request_seen <= coef_request;
 build late_coefficient $work/late_coefficient
 expect_failure late_coefficient reset_core "coefficient write applied after the reset" \
     "coefficients read|fec_symbol [0-9a-f]*, expected"
+# The AXI reset clears the command toggles, as before they left it, so a
+# write whose handshake completed at the reset's last edge is lost, or the
+# toggle that the reset moves back acts as a command
+derive $work/toggles_in_axi_reset "$replace_py
+replace('erft_axi_regs.sv', '''    if (core_reset) begin
+      coef_request <= 1'b0;
+''', '''    if (core_reset || axi_reset) begin
+      coef_request <= 1'b0;
+''')
+"
+build toggles_in_axi_reset $work/toggles_in_axi_reset
+expect_failure toggles_in_axi_reset reset_axi "command toggles cleared by the AXI reset" "fec_symbol [0-9a-f]*, expected|(held|withdrawn) (write|read)"
 exit $status
