@@ -30,6 +30,19 @@ detailed_placement
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 10 -allow_congestion
 
+# The balance's incremental routes keep this route's overflow, as it does:
+# with the stock -end_incremental, run top-22's first start stopped in the
+# balance's first round with GRT-0116 after this route had ended with
+# overflow (GRT-0115), as run top-21's had. The shared balance
+# (flow/common/clock_balance.tcl) stays as the tile reads it.
+rename global_route ::erft_clock_routed_global_route
+proc global_route {args} {
+  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  uplevel 1 [list ::erft_clock_routed_global_route {*}$args]
+}
+
 # Clock wires as extracted
 # On run top-13's routed layout the extraction put the register leaves 121
 # ps and the tiles 56 ps earlier at SS than the global-route estimate that
