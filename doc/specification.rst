@@ -18,10 +18,12 @@ Release 1.0 is commit 98df079 (tag ``v1.0``), built and checked by its
 release run, run top-19 (``make signoff`` from a clean clone of that
 commit, runs/top-route.rst); it is not signed off at the top, and
 :doc:`integration` ("Release 1.0") lists what integration must allow for.
-The function described here differs from release 1.0's in the five changes
-listed under "RTL freeze" below, which run top-21 (``make signoff`` in a
-clean clone, ended at commit 5b162c3, runs/top-route.rst) built and
-checked.
+The function described here differs from release 1.0's in the six changes
+listed under "RTL freeze" below. Run top-21 (``make signoff`` in a clean
+clone, ended at commit 5b162c3, runs/top-route.rst) built and checked the
+first five. Run top-22 (``make signoff`` in a clean clone, started at commit
+630d264 and again at de891c1, runs/top-route.rst) built the layout that
+carries all six; it has had no whole sign-off run at the top.
 
 Sizes
 -----

@@ -435,6 +435,30 @@ taps included.
      - 0
      - 5,741.9
      - 53.7%
+   * - tile-16
+     - erft_tile
+     - GDS after its ECO, in run top-22's ``make signoff`` (a clean clone of
+       commit 630d264, its whole sign-off run repeated at de891c1); the same
+       figures as tile-15, whole sign-off run passes
+     - +7.9
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 4,295.4
+     - 52.0%
+   * - top-22
+     - erft_dfe
+     - routed and finished as the flow routed it, before its func ECO
+       (``make top-final`` in run top-22's clone beside the ECO); sign-off
+       run of slack, clocks and electrical only
+     - -45.0
+     - -338.4
+     - -10.9 (func, SS), -67.7 (shift, SS)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 Records
 -------

@@ -459,11 +459,15 @@ Read again, run top-21's ECO log (build/erft_dfe/logs of its clone,
 pass, then DRT-1231 and 426 markers at 20%, all 427 final markers lie in one
 band (x 12 to 272 um, y 120 to 191 um), and the pass after the in-session
 restart found 4,070 markers spread over the whole die (about 400 for each
-tenth). The router keeps its own copy of the design between calls in one
-session, and a pass that stopped on an error leaves that copy as it was, so
-a second route in the same session does not start from the database that
-the restart wrote. That reading was not proved in the router's source; the
-new scheme avoids it in any case.
+tenth). We read that as the router's own copy of the design, which it
+keeps between calls in one session, not starting from the database that
+the restart wrote, and made the restart a new session. That reading was not
+proved in the router's source, and run top-22 does not support it: its new
+session's first pass also found 3,140 markers over the whole die
+(runs/top-route.rst, "Run top-22"). Both restarts dropped the net of a
+``u_word_prefix`` flop's SE pin, which reaches scan-enable pins across the
+strip, so the first pass routes that net again among every other wire; that
+is the likelier cause, not yet tested.
 
 flow/common/eco.tcl now ends a session whose route stops (DRT-1231,
 DRT-0206) or leaves markers: it gives every net back its wire from before

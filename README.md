@@ -14,44 +14,62 @@ monitor in five SRAMs, memory BIST and a test data register.
 
 The routed macro of run top-21 as the flow routed it, without an ECO (671.1 x 229.2 um), with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
 
-**Status: not signed off.** Run top-21 is `make signoff` in a clean clone
-with an empty build folder, started at commit 503069a and ended at commit
-5b162c3 with `TOP_SIGNOFF_ECO=0` (runs/top-route.rst, "Run top-21"). It
-carries the five RTL changes, the windowed power and IR and the tile's new
-straps below ("Since release 1.0"). The top's func ECO did not route: 427
-markers stood through every repair pass, also after a changed restart
-(runs/eco.rst). So the top was signed off as the flow routed it, without an
-ECO. The verdicts, as `make signoff` printed them:
+**Status: not signed off.** No layout with all six RTL changes since
+release 1.0 has been through a whole sign-off run at the top.
+
+Run top-22 (runs/top-route.rst, "Run top-22") is the layout that carries
+them: `make signoff` in a clean clone with an empty build folder, started at
+commit 630d264, stopped in the top's tree stage by a global-routing error,
+and started again in the same clone at commit de891c1, which changes only
+the top's routed balance (make found every earlier stage's inputs unchanged
+and kept them). So it is not one `make signoff` from a clean checkout of a
+single commit. Its tile (tile-16) passed its whole sign-off run with the
+same figures as tile-15:
+
+    SIGNOFF PASS erft_tile: 26 passed
+
+When this record was written, run top-22's func ECO was still routing its
+first round, in a new session after the router had stopped on DRT-1231
+(runs/eco.rst), so the top's whole sign-off run, scripts/final_checks.sh
+and `make handoff` had not started. Its layout as the flow routed it,
+before the ECO, was finished beside the ECO and read by sign-off's
+`slack`, `clocks` and `electrical` checks alone (table below).
+
+The last whole sign-off run at the top is run top-21's (commit 5b162c3,
+five RTL changes, the top as the flow routed it, since its func ECO did not
+route):
 
     SIGNOFF PASS erft_tile: 26 passed
     SIGNOFF FAIL erft_dfe (not signed off): 24 passed; failed: electrical; open: slack, clocks, sdc
     scripts/final_checks.sh: 11 passed, 7 failed (flat timing in four modes, the top's clock aging, the tile insertion constants and their bad-input test)
     handoff: exit 0
 
-The top's FAIL comes from `electrical`, which signoff/pending did not list
-at that commit; it is listed now. The tile passes every check, with a static drop of 0.19% (VDD) and 0.22%
-(VSS) over the workload's traffic against its 0.4% share. The top passes
-routing, drc, lvs, grid, ir (0.79% VDD, 0.78% VSS against 2.0%), power,
-crossings, gatesim, equiv, bench, coverage, mutants and the rest, and
-misses:
+Sign-off's figures for the three layouts (run top-22's from a sign-off run
+of only `slack`, `clocks` and `electrical`; the others from whole sign-off
+runs):
 
-| Check | Top, run top-21 (no ECO) | Release 1.0, run top-19 (after its ECO) |
-|---|---|---|
-| setup at SS, func and mbist | -85.1 ps, 44 endpoints (tile 0's `symbol_valid_out` into `u_output_gate.gate` ENA) | -15.0 ps, 3 endpoints |
-| hold in func and mbist | -7.5 / -9.7 / -13.7 ps at SS / TT / FF, 21 endpoints at FF | met (+4.1 ps at FF) |
-| hold in shift and capture | -55.0 ps at SS (`scan_in[9]` into `u_capture.stage1_data[5]`), -46.5 ps at FF on 74 (shift) and 279 (capture) endpoints | -79.2 ps at SS, -40.5 ps at FF |
-| slew (electrical) | 29 pins over 320 ps, worst `clock_leaf_split_30/A` 383.4 ps at SS | met |
-| port-register skew | 106.5 / 89.3 / 77.6 ps at SS / TT / FF against 47.1 (`fec_symbol[91]`) | 89.3 / 70.6 / 59.2 ps |
-| sdc | sign-off's own 'tool:' rows, below | the same |
+| Check | Run top-22, as the flow routed it (no ECO) | Run top-21 (no ECO) | Release 1.0, run top-19 (after its ECO) |
+|---|---|---|---|
+| setup at SS, func and mbist | -45.0 ps, 22 endpoints (tile 6's `monitor_valid` into `u_eye_monitor.u_stage1_gate.gate` ENA) | -85.1 ps, 44 endpoints | -15.0 ps, 3 endpoints |
+| hold in func and mbist, SS / TT / FF | -10.9 / -7.3 / -4.2 ps, 1 to 2 endpoints (`u_state_loop.tile_state_valid` into `tile_state[13]` SI) | -7.5 / -9.7 / -13.7 ps | +9.0 / +11.1 / +4.1 ps |
+| hold in shift, SS / TT / FF | -67.7 / -34.7 / -8.7 ps, 5 to 7 endpoints (`u_axi_regs.aw_address[14]` into `u_tdr.shift_register[2]` SI) | -55.0 / -50.0 / -46.5 ps | -79.2 / -43.3 / -38.5 ps |
+| hold in capture, SS / TT / FF | -67.7 / -34.7 / -12.8 ps (27 endpoints at FF, tile 3 into `u_adapt.g_total[4].term[23]`) | -55.0 / -50.0 / -46.5 ps | -79.2 ps at SS, -40.5 ps at FF |
+| slew (electrical) | 3 pins over 320 ps at SS, worst 340.2 ps | 29 pins | met |
+| clock-pin slew at TT (limit 60 ps) | 9 of 3,677 pins over, worst 75.2 ps (`u_word_prefix.span2[334]` CLK) | met | met |
+| port-register skew, SS / TT / FF (limit 47.1) | 45.4 / 46.0 / 45.2 ps, met | 106.5 / 89.3 / 77.6 ps | 89.3 / 70.6 / 59.2 ps |
+| sdc | not run | sign-off's own 'tool:' rows, below | the same |
 
-On the flow's extraction, before any ECO, this layout reads setup -85.1 ps
-at SS and func hold -13.7 ps at FF, where release 1.0's read -29.1 and
--18.1 ps before its ECO; the slew misses are clock leaves that the ECO's
-slew repair would have buffered. scripts/final_checks.sh fails flat timing in every mode (func setup -59.1 ps at SS, func hold -17.5 ps at FF), two cases of the top's clock aging, and the test-mode input budgets against the tile's insertion delay: the new tile's clock arrives at 238.6 ps at SS, 1.6 ps past the SDCs' bound of 237 ps, so that check and its bad-input test (which first checks the good input) failed. The bound is 239 ps at HEAD, which passes both against run top-21's tile; no layout has been built with it. Each miss is in
-signoff/pending with its figure and what was tried. The RTL was frozen at
-commit ea7f29c; the eight changes since, each for a failing test, are listed
-in doc/specification.rst ("RTL freeze"). Each figure below names the run
-that made it (runs/README.rst).
+Against release 1.0, run top-22's layout before its ECO is better in
+test-mode hold and port skew, and worse in func setup, func hold, slew and
+clock-pin slew, which its func ECO is there to repair. The tree stage's
+test-mode hold repairs now read the clock-gate copies (below), which took
+the test-mode hold at FF from -46.5 ps (run top-21) to -8.7 and -12.8 ps.
+The remaining test-mode miss at SS is the AXI registers' early test clock
+into the TDR (runs/top-route.rst, "Causes of the test-mode hold misses, read
+on run top-18", cause 1). Each miss is in signoff/pending with its figure
+and what was tried. The RTL was frozen at commit ea7f29c; the eight changes
+since, each for a failing test, are listed in doc/specification.rst ("RTL
+freeze"). Each figure below names the run that made it (runs/README.rst).
 
 ## Release 1.0
 
@@ -68,9 +86,9 @@ whole workload run, not its traffic window. doc/integration.rst ("Release
 
 ## Since release 1.0
 
-Five RTL changes since release 1.0 each answer a bench check at the macro's
-ports that fails on release 1.0's RTL (doc/specification.rst, "RTL freeze";
-runs/mutants.rst):
+Six RTL changes since release 1.0 each answer a bench check at the macro's
+ports: the first five fail on release 1.0's RTL, and the sixth fails after
+the third of them (doc/specification.rst, "RTL freeze"; runs/mutants.rst):
 
 | Change | Check that fails on release 1.0 |
 |---|---|
@@ -79,6 +97,7 @@ runs/mutants.rst):
 | an AXI transfer completes only where VALID and READY are both high, one axi_clk cycle after the READY edge | `reset_axi`: writes withdrawn at an AXI reset act and answer |
 | the TDR captures done, pass and fail only while its START is set and the engine shows a result | `mbist`, `mbist_fault`: the capture after the clearing update reads 0x02 |
 | a level collision holds back only the levels involved | `epochs`: levels -20, -10, 120, 125 never move again |
+| the command toggles to the core logic leave the AXI reset and flip even at the edge at which it acts | `reset_axi`: a CLEAR, ARM\|TRIGGER or COEF_H write held through an AXI reset completes its handshake at edge 1 or 2 of the reset and does nothing |
 
 Sign-off's power and IR at both levels read the workload run's traffic
 alone, from its FIGURE `workload_start_ns` to `workload_end_ns` (the
