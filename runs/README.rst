@@ -459,6 +459,18 @@ taps included.
      - 0 (router)
      - not read
      - not read
+   * - top-22
+     - erft_dfe
+     - GDS after its func ECO in two rounds (the first routed in a new
+       session after DRT-1231), from run top-22's ``make signoff``; sign-off
+       run of slack, clocks and electrical only
+     - -15.0
+     - -21.0
+     - +4.7 (func, FF), -63.1 (shift, SS)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 Records
 -------

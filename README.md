@@ -12,7 +12,7 @@ monitor in five SRAMs, memory BIST and a test data register.
 
 ![Routed macro](runs/img/top-route.png)
 
-The routed macro of run top-21 as the flow routed it, without an ECO (671.1 x 229.2 um), with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database without the supply nets.
+The routed macro of run top-22 after its func ECO (671.1 x 229.2 um), with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database (the eco variant's 6_final.odb) without the supply nets.
 
 **Status: not signed off.** No layout with all six RTL changes since
 release 1.0 has been through a whole sign-off run at the top.
@@ -28,12 +28,14 @@ same figures as tile-15:
 
     SIGNOFF PASS erft_tile: 26 passed
 
-When this record was written, run top-22's func ECO was still routing its
-first round, in a new session after the router had stopped on DRT-1231
-(runs/eco.rst), so the top's whole sign-off run, scripts/final_checks.sh
-and `make handoff` had not started. Its layout as the flow routed it,
-before the ECO, was finished beside the ECO and read by sign-off's
-`slack`, `clocks` and `electrical` checks alone (table below).
+Its top's func ECO routed, in a new session after the router had stopped
+on DRT-1231 (runs/eco.rst), and ended at setup -15.0 ps and hold +4.7 ps
+at FF on its own extraction. When this record was written, `make signoff`'s
+whole sign-off run of the top, scripts/final_checks.sh and `make handoff`
+were running on that layout (started at 19:45 UTC; RESULT_TOP22). Sign-off
+runs of only its `slack`, `clocks` and `electrical` checks read the top
+after the ECO and, beside the ECO, the top as the flow routed it (table
+below).
 
 The last whole sign-off run at the top is run top-21's (commit 5b162c3,
 five RTL changes, the top as the flow routed it, since its func ECO did not
@@ -44,24 +46,25 @@ route):
     scripts/final_checks.sh: 11 passed, 7 failed (flat timing in four modes, the top's clock aging, the tile insertion constants and their bad-input test)
     handoff: exit 0
 
-Sign-off's figures for the three layouts (run top-22's from a sign-off run
-of only `slack`, `clocks` and `electrical`; the others from whole sign-off
-runs):
+Sign-off's figures (run top-22's from sign-off runs of only `slack`,
+`clocks` and `electrical`; release 1.0's from its whole sign-off run):
 
-| Check | Run top-22, as the flow routed it (no ECO) | Run top-21 (no ECO) | Release 1.0, run top-19 (after its ECO) |
+| Check | Run top-22, after its func ECO | Run top-22, as the flow routed it | Release 1.0, run top-19 (after its ECO) |
 |---|---|---|---|
-| setup at SS, func and mbist | -45.0 ps, 22 endpoints (tile 6's `monitor_valid` into `u_eye_monitor.u_stage1_gate.gate` ENA) | -85.1 ps, 44 endpoints | -15.0 ps, 3 endpoints |
-| hold in func and mbist, SS / TT / FF | -10.9 / -7.3 / -4.2 ps, 1 to 2 endpoints (`u_state_loop.tile_state_valid` into `tile_state[13]` SI) | -7.5 / -9.7 / -13.7 ps | +9.0 / +11.1 / +4.1 ps |
-| hold in shift, SS / TT / FF | -67.7 / -34.7 / -8.7 ps, 5 to 7 endpoints (`u_axi_regs.aw_address[14]` into `u_tdr.shift_register[2]` SI) | -55.0 / -50.0 / -46.5 ps | -79.2 / -43.3 / -38.5 ps |
-| hold in capture, SS / TT / FF | -67.7 / -34.7 / -12.8 ps (27 endpoints at FF, tile 3 into `u_adapt.g_total[4].term[23]`) | -55.0 / -50.0 / -46.5 ps | -79.2 ps at SS, -40.5 ps at FF |
-| slew (electrical) | 3 pins over 320 ps at SS, worst 340.2 ps | 29 pins | met |
-| clock-pin slew at TT (limit 60 ps) | 9 of 3,677 pins over, worst 75.2 ps (`u_word_prefix.span2[334]` CLK) | met | met |
-| port-register skew, SS / TT / FF (limit 47.1) | 45.4 / 46.0 / 45.2 ps, met | 106.5 / 89.3 / 77.6 ps | 89.3 / 70.6 / 59.2 ps |
-| sdc | not run | sign-off's own 'tool:' rows, below | the same |
+| setup at SS, func and mbist | -15.0 ps, 4 endpoints (tile 0's `map_valid_out` into `clone_1_u_word_prefix.u_span2_gate.gate` ENA) | -45.0 ps, 22 endpoints | -15.0 ps, 3 endpoints |
+| hold in func and mbist, SS / TT / FF | met: +9.2 / +6.3 / +4.7 ps | -10.9 / -7.3 / -4.2 ps | met: +9.0 / +11.1 / +4.1 ps |
+| hold in shift, SS / TT / FF | -63.1 / -30.9 / -5.3 ps, 3 to 6 endpoints (`u_axi_regs.aw_address[14]` into `u_tdr.shift_register[2]` SI) | -67.7 / -34.7 / -8.7 ps | -79.2 / -43.3 / -38.5 ps |
+| hold in capture, SS / TT / FF | -63.1 / -30.9 / -16.2 ps (26 endpoints at FF, tile 3 into `u_adapt.g_total[4].term[23]`) | -67.7 / -34.7 / -12.8 ps | -79.2 ps at SS, -40.5 ps at FF |
+| slew (electrical) | met (worst 298.1 ps against 320) | 3 pins over, worst 340.2 ps | met |
+| clock-pin slew at TT (limit 60 ps) | 9 of 3,677 pins over, worst 75.7 ps (`u_word_prefix.span2[334]` CLK) | the same, 75.2 ps | met |
+| port-register skew, SS / TT / FF (limit 47.1) | met: 45.3 / 45.9 / 45.2 ps | met: 45.4 / 46.0 / 45.2 ps | 89.3 / 70.6 / 59.2 ps |
+| sdc | not run | not run | sign-off's own 'tool:' rows, below |
 
-Against release 1.0, run top-22's layout before its ECO is better in
-test-mode hold and port skew, and worse in func setup, func hold, slew and
-clock-pin slew, which its func ECO is there to repair. The tree stage's
+Against release 1.0, run top-22 after its ECO equals it in func setup
+(-15.0 ps, one endpoint more), meets func hold and slew as it did (func
+hold at TT with 4.8 ps less margin), is better in test-mode hold and port
+skew, and is worse in clock-pin slew at TT, which release 1.0 met: nine
+clock pins of one word-prefix leaf, not traced further. The tree stage's
 test-mode hold repairs now read the clock-gate copies (below), which took
 the test-mode hold at FF from -46.5 ps (run top-21) to -8.7 and -12.8 ps.
 The remaining test-mode miss at SS is the AXI registers' early test clock
