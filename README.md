@@ -133,9 +133,9 @@ ran by hand at commit 22da9fb on a copy of run top-19's func database
 |---|---|---|---|
 | Throughput | 48 symbols per cycle (51 GBd) | 48 | bench `workload` |
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
-| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +7.9 ps (sign-off); top -85.1 ps, 44 endpoints, tile 0's `symbol_valid_out` into `u_output_gate.gate` ENA (sign-off, func and mbist, no ECO); flat timing of the macro -59.1 ps | tile-15, top-21 |
-| Hold at FF, 8 ps | not negative | tile +5.7 ps (sign-off); top -13.7 ps in func and mbist, -46.5 ps in shift and capture at FF, -55.0 ps at SS (sign-off, no ECO); flat timing of the macro in func at FF -17.5 ps | tile-15, top-21 |
-| Clock within 30 ps of the common mean | every register, each corner | tile 45.0 ps sign-off skew (tile-10); top fails sign-off's port skew at the output registers (106.5 / 89.3 / 77.6 ps at SS / TT / FF against 47.1, 12 of 97 at SS); clock-pin slew at TT passes (limit 60 ps); flat timing of the macro in func: farthest register a spare flop at 108.2 / 114.8 / 119.3 ps from the common mean at SS / TT / FF (open) | tile-10, top-21 |
+| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +7.9 ps (sign-off); top -15.0 ps, 4 endpoints, tile 0's `map_valid_out` into `clone_1_u_word_prefix.u_span2_gate.gate` ENA (sign-off's slack check, func and mbist, after the func ECO); flat timing of the macro not run on it (run top-21: -59.1 ps) | tile-16, top-22 |
+| Hold at FF, 8 ps | not negative | tile +5.7 ps (sign-off); top +4.7 ps in func and mbist, -5.3 ps in shift and -16.2 ps in capture at FF, -63.1 ps at SS in both (sign-off's slack check, after the func ECO); flat timing of the macro not run on it (run top-21: -17.5 ps in func at FF) | tile-16, top-22 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 45.0 ps sign-off skew (tile-10); top meets sign-off's port skew at the output registers (45.3 / 45.9 / 45.2 ps at SS / TT / FF against 47.1) and misses clock-pin slew at TT on 9 of 3,677 pins (75.7 ps against 60) (top-22, after the func ECO); flat timing of the macro in func (run top-21): farthest register a spare flop at 108.2 / 114.8 / 119.3 ps from the common mean at SS / TT / FF (open) | tile-10, top-22, top-21 |
 | Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 52.0% routed | tile-10 |
 | Top utilization | 53% | 53.7% over the core, 15.9% over the strip (final database) | top-21 |
 | Channels | 10 um or less | 7.99 um | top-21 |
