@@ -462,14 +462,15 @@ taps included.
    * - top-22
      - erft_dfe
      - GDS after its func ECO in two rounds (the first routed in a new
-       session after DRT-1231), from run top-22's ``make signoff``; sign-off
-       run of slack, clocks and electrical only
+       session after DRT-1231), from run top-22's ``make signoff``; whole
+       sign-off run fails electrical on a stale pending row and is open on
+       slack, clocks and sdc
      - -15.0
      - -21.0
      - +4.7 (func, FF), -63.1 (shift, SS)
      - 0
-     - 0 (router)
-     - not read
+     - 0
+     - 5,741.7
      - not read
 
 Records

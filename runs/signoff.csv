@@ -7,19 +7,19 @@ erft_dfe,bench_latency_cycles,13
 erft_dfe,bench_symbols_per_cycle,48
 erft_dfe,bench_workload_end_ns,1886.83
 erft_dfe,bench_workload_start_ns,424.842
-erft_dfe,cell_area_um2,5741.94
+erft_dfe,cell_area_um2,5741.69
 erft_dfe,core_area_um2,151997
 erft_dfe,die_area_um2,153839
-erft_dfe,excepted_endpoints,1536
+erft_dfe,excepted_endpoints,1528
 erft_dfe,exceptions,28
-erft_dfe,hold_slack_ns,-0.054994
-erft_dfe,max_delays_ns,11.6332
+erft_dfe,hold_slack_ns,-0.06314
+erft_dfe,max_delays_ns,11.5981
 erft_dfe,period_ns,0.94118
-erft_dfe,power_mw,180.226
-erft_dfe,setup_slack_ns,-0.085136
-erft_dfe,synth_cells,33785
-erft_dfe,timed_endpoints,36364
-erft_dfe,wire_length_um,791327
+erft_dfe,power_mw,180.576
+erft_dfe,setup_slack_ns,-0.015034
+erft_dfe,synth_cells,33651
+erft_dfe,timed_endpoints,36360
+erft_dfe,wire_length_um,806894
 erft_tile,bench_idle_end_ns,1986.68
 erft_tile,bench_idle_start_ns,102.678
 erft_tile,bench_latency_cycles,13

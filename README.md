@@ -30,12 +30,21 @@ same figures as tile-15:
 
 Its top's func ECO routed, in a new session after the router had stopped
 on DRT-1231 (runs/eco.rst), and ended at setup -15.0 ps and hold +4.7 ps
-at FF on its own extraction. When this record was written, `make signoff`'s
-whole sign-off run of the top, scripts/final_checks.sh and `make handoff`
-were running on that layout (started at 19:45 UTC; RESULT_TOP22). Sign-off
-runs of only its `slack`, `clocks` and `electrical` checks read the top
-after the ECO and, beside the ECO, the top as the flow routed it (table
-below).
+at FF on its own extraction. `make signoff`'s whole sign-off run of the top
+then printed:
+
+    SIGNOFF FAIL erft_dfe (not signed off): 24 passed; failed: electrical; open: slack, clocks, sdc
+
+`electrical` passed every item and failed only because commit de891c1's
+signoff/pending still held a row for run top-21's slew misses, under which
+nothing failed any more; that row is now removed. drc, lvs, routing, ir
+(0.79% VDD, 0.78% VSS against 2.0%, at 180.6 mW over the workload's
+traffic), power, grid, crossings, gatesim, equiv, bench, coverage and
+mutants passed. `make handoff` ended with exit status 0. Of
+scripts/final_checks.sh, flat timing failed in every mode and the top's
+clock aging failed 4 of 10 cases (signoff/pending), and the tile insertion
+check and its bad-input test passed; its other steps had not all ended when
+this was written (runs/top-route.rst, "Run top-22").
 
 The last whole sign-off run at the top is run top-21's (commit 5b162c3,
 five RTL changes, the top as the flow routed it, since its func ECO did not
@@ -46,8 +55,10 @@ route):
     scripts/final_checks.sh: 11 passed, 7 failed (flat timing in four modes, the top's clock aging, the tile insertion constants and their bad-input test)
     handoff: exit 0
 
-Sign-off's figures (run top-22's from sign-off runs of only `slack`,
-`clocks` and `electrical`; release 1.0's from its whole sign-off run):
+Sign-off's figures (run top-22's after its ECO from its whole sign-off run,
+which equal those of a run of only `slack`, `clocks` and `electrical` on
+the same layout; before its ECO from such a run; release 1.0's from its
+whole sign-off run):
 
 | Check | Run top-22, after its func ECO | Run top-22, as the flow routed it | Release 1.0, run top-19 (after its ECO) |
 |---|---|---|---|
