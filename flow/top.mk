@@ -94,12 +94,12 @@ TOP_CHECK_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/check $(TOP_SCRIPTS)/chec
 TOP_TIMING_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/timing $(TOP_SCRIPTS)/timing.tcl $(TOP_SDC))
 TOP_IMAGE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/image $(TOP_SCRIPTS)/image.tcl)
 TOP_CTS_STAMP := $(shell echo '$(TOP_TEST_HOLD_ICG_VIEW)' | flow/stamp.sh $(TOP_STAMPS)/cts /dev/stdin $(TOP_CONFIG) $(TOP_SCRIPTS)/cts_pre.tcl $(TOP_SCRIPTS)/cts_post.tcl \
-  flow/common/cts_pre.tcl flow/common/clock_balance.tcl flow/common/scan_stitch.tcl $(TOP_SCRIPTS)/test_hold.tcl $(TOP_SCRIPTS)/clock_routed.tcl $(TOP_SDC) $(TILE_ABSTRACT)/erft_tile_slow.latency \
+  flow/common/cts_pre.tcl flow/common/clock_balance.tcl flow/common/scan_stitch.tcl $(TOP_SCRIPTS)/test_hold.tcl $(TOP_SCRIPTS)/clock_routed.tcl $(TOP_SCRIPTS)/clock_slew.tcl $(TOP_SDC) $(TILE_ABSTRACT)/erft_tile_slow.latency \
   $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_FINAL_LEF) scripts/compare_lef.py)
 # The stage's settings are stamped as text, so that other edits of this file
 # leave it standing.
 TOP_GRT_STAMP = $(shell echo '$(TOP_GRT_SETTINGS)' | flow/stamp.sh $(TOP_STAMPS)/grt /dev/stdin $(TOP_CONFIG) \
-  $(addprefix $(TOP_SCRIPTS)/,grt_pre.tcl grt_post.tcl untimed_nets.tcl))
+  $(addprefix $(TOP_SCRIPTS)/,grt_pre.tcl grt_post.tcl untimed_nets.tcl clock_slew.tcl))
 TOP_ROUTE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/route $(TOP_CONFIG))
 TOP_FINAL_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/final $(TOP_CONFIG) $(TILE_GDS))
 

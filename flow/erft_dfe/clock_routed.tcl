@@ -43,6 +43,25 @@ proc global_route {args} {
   uplevel 1 [list ::erft_clock_routed_global_route {*}$args]
 }
 
+# Clock-pin slew on these routes, with the platform's wire RC, ahead of the
+# balance, which then times the new leaves with the others
+# (flow/erft_dfe/clock_slew.tcl)
+source [file join [file dirname [info script]] clock_slew.tcl]
+set slew_bound $::env(TOP_CLOCK_PIN_SLEW)
+estimate_parasitics -global_routing
+lassign [erft_worst_clock_pin_slew] worst where
+puts [format "Clock-pin slew on global routes before the splits, slow: %.1f ps at %s (bound %.1f)" $worst $where $slew_bound]
+global_route -start_incremental
+set split [erft_split_slow_clock_leaves clock_slew_split $slew_bound]
+if {$split > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+lassign [erft_worst_clock_pin_slew] worst where
+puts [format "Clock-pin slew on global routes after %d splits, slow: %.1f ps at %s (bound %.1f)" $split $worst $where $slew_bound]
+
 # Clock wires as extracted
 # On run top-13's routed layout the extraction put the register leaves 121
 # ps and the tiles 56 ps earlier at SS than the global-route estimate that

@@ -90,6 +90,10 @@ TILE_LATENCY ?= $(PROJECT_ROOT)/build/erft_tile/abstract/erft_tile_slow.latency
 export TILE_LATENCY
 # The flow clears MACRO_PLACE_HALO before the clock tree stage
 export SRAM_HALO = $(word 1,$(MACRO_PLACE_HALO))
+# Register clock-pin slew on global routes at the slow corner, in ps, over
+# which a register gets a leaf buffer of its own (flow/erft_dfe/clock_slew.tcl;
+# sign-off's limit is 60 ps at the typical corner)
+export TOP_CLOCK_PIN_SLEW = 55
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
