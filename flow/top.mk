@@ -99,7 +99,8 @@ TOP_CTS_STAMP := $(shell echo '$(TOP_TEST_HOLD_ICG_VIEW)' | flow/stamp.sh $(TOP_
 # The stage's settings are stamped as text, so that other edits of this file
 # leave it standing.
 TOP_GRT_STAMP = $(shell echo '$(TOP_GRT_SETTINGS)' | flow/stamp.sh $(TOP_STAMPS)/grt /dev/stdin $(TOP_CONFIG) \
-  $(addprefix $(TOP_SCRIPTS)/,grt_pre.tcl grt_post.tcl untimed_nets.tcl clock_slew.tcl))
+  $(addprefix $(TOP_SCRIPTS)/,grt_pre.tcl grt_post.tcl untimed_nets.tcl clock_slew.tcl aging.tcl) \
+  constraints/erft_dfe/func.sdc)
 TOP_ROUTE_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/route $(TOP_CONFIG))
 TOP_FINAL_STAMP := $(shell flow/stamp.sh $(TOP_STAMPS)/final $(TOP_CONFIG) $(TILE_GDS))
 
@@ -172,8 +173,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_STAMP)
 # stage, the long nets that the timer does not reach get buffers
 # (flow/erft_dfe/grt_post.tcl).
 TOP_UNTIMED_SETTINGS := UNTIMED_CHAIN_STEP=80 UNTIMED_SLEW_SHARE=0.8 UNTIMED_BUFFER=BUFx4f_ASAP7_75t_R
+#
+# The stage's repairs, and the func ECO's, read the parked clock branches
+# aged by TOP_CLOCK_AGING of their cells' delay, as scripts/clock_aging.py
+# times them (flow/erft_dfe/aging.tcl).
+TOP_CLOCK_AGING := 0.10
 TOP_GRT_SETTINGS := GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose" \
-  SLEW_MARGIN=20 POST_GLOBAL_ROUTE_TCL=$(TOP_SCRIPTS)/grt_post.tcl $(TOP_UNTIMED_SETTINGS)
+  SLEW_MARGIN=20 POST_GLOBAL_ROUTE_TCL=$(TOP_SCRIPTS)/grt_post.tcl $(TOP_UNTIMED_SETTINGS) TOP_CLOCK_AGING=$(TOP_CLOCK_AGING)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_GRT_STAMP)
 	$(TOP_ORFS) do-grt $(TOP_GRT_SETTINGS)
@@ -216,8 +222,9 @@ TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/erft_dfe/eco
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_TEST_HOLD_MARGIN ?= 20
 TOP_ECO_ROUNDS ?= 2
-TOP_ECO_STAMP := $(shell echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(ECO_RESTARTS) $(TOP_UNTIMED_SETTINGS)" | \
-  flow/stamp.sh $(TOP_STAMPS)/eco /dev/stdin flow/common/eco.tcl flow/eco_run.sh $(addprefix $(TOP_SCRIPTS)/,eco.tcl untimed_nets.tcl))
+TOP_ECO_STAMP := $(shell echo "$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUNDS) $(ECO_RESTARTS) $(TOP_UNTIMED_SETTINGS) $(TOP_CLOCK_AGING)" | \
+  flow/stamp.sh $(TOP_STAMPS)/eco /dev/stdin flow/common/eco.tcl flow/eco_run.sh constraints/erft_dfe/func.sdc \
+  $(addprefix $(TOP_SCRIPTS)/,eco.tcl untimed_nets.tcl eco_aging.tcl aging.tcl))
 TOP_ECO_TEST_STAMP := $(shell echo "$(TOP_ECO_TEST_HOLD_MARGIN)" | flow/stamp.sh $(TOP_STAMPS)/eco_test /dev/stdin \
   flow/common/eco.tcl flow/eco_run.sh $(TOP_SCRIPTS)/eco.tcl constraints/erft_dfe/shift.sdc constraints/erft_dfe/capture.sdc)
 # The port registers' clock (flow/erft_dfe/port_clock.tcl): the output
@@ -237,7 +244,7 @@ $(TOP_ECO_RESULTS)/5_route_func.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_STAMP)
 	rm -f $@
 	flow/eco_run.sh $(TOP_ECO_RESULTS) 5_4_eco $(ECO_RESTARTS) \
 	  env ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DESIGN=1 ECO_SETUP=1 ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_TO=5_route_func \
-	  $(TOP_ECO)
+	  ECO_LOAD_TCL=$(TOP_SCRIPTS)/eco_aging.tcl TOP_CLOCK_AGING=$(TOP_CLOCK_AGING) $(TOP_ECO)
 	test -f $@
 
 $(TOP_ECO_RESULTS)/5_route_clock.odb: $(TOP_ECO_RESULTS)/5_route_func.odb $(TOP_ECO_CLOCK_STAMP)

@@ -89,6 +89,16 @@ if {!$resume} {
   report_slack before
 }
 
+# A level's own view for the repairs, set once the design, its constraints
+# and its parasitics are read (ECO_LOAD_TCL, where set): the top's func
+# session ages its parked clock branches there (flow/erft_dfe/eco_aging.tcl).
+if {[info exists ::env(ECO_LOAD_TCL)] && $::env(ECO_LOAD_TCL) ne ""} {
+  source $::env(ECO_LOAD_TCL)
+  if {!$resume} {
+    report_slack "before, in the repairs' view"
+  }
+}
+
 # Clock nets lose their non-default rule
 # Routed again as it stands, with no cell changed, run tile-8's routed tile
 # showed 223 markers after one pass, every one M1 or M2 spacing between a

@@ -28,3 +28,16 @@ estimate_parasitics -global_routing
 lassign [erft_worst_clock_pin_slew] worst where
 puts [format "Clock-pin slew on global routes after %d splits, slow: %.1f ps at %s (bound %.1f)" $split $worst $where $slew_bound]
 
+# The parked clock branches fresh again (aged in flow/erft_dfe/grt_pre.tcl),
+# after the slack as the repairs left it
+foreach corner [sta::scenes] {
+  set scene [sta::find_scene $corner]
+  puts [format "Global routes %s, parked branches aged: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+erft_fresh_parked_clock_cells $::erft_aging_sdc $::erft_aged_cells
+foreach corner [sta::scenes] {
+  set scene [sta::find_scene $corner]
+  puts [format "Global routes %s, fresh: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}

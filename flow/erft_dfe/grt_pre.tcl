@@ -22,3 +22,11 @@ proc global_route {args} {
 # estimate then stopped the stage (EST-0005). M6 and M7 are derated by 10%
 # instead; they carried 18% and 0.9% of their tracks in that trial.
 set_global_routing_layer_adjustment M6-M7 0.10
+
+# Clock aging
+# The stage's repairs read the parked clock branches aged by TOP_CLOCK_AGING
+# of their cells' delay (flow/erft_dfe/aging.tcl); flow/erft_dfe/grt_post.tcl
+# puts them back before the stage writes its SDC.
+source [file join [file dirname [info script]] aging.tcl]
+set ::erft_aging_sdc $::env(TOP_SDC_DIR)/func.sdc
+set ::erft_aged_cells [erft_age_parked_clock_cells $::erft_aging_sdc $::env(TOP_CLOCK_AGING)]
