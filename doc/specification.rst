@@ -23,7 +23,8 @@ listed under "RTL freeze" below. Run top-21 (``make signoff`` in a clean
 clone, ended at commit 5b162c3, runs/top-route.rst) built and checked the
 first five. Run top-22 (``make signoff`` in a clean clone, started at commit
 630d264 and again at de891c1, runs/top-route.rst) built the layout that
-carries all six; it has had no whole sign-off run at the top.
+carries all six and ran a whole sign-off run of each level: the tile
+passed, and the top is not signed off (signoff/pending).
 
 Sizes
 -----

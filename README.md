@@ -15,7 +15,8 @@ monitor in five SRAMs, memory BIST and a test data register.
 The routed macro of run top-22 after its func ECO (671.1 x 229.2 um), with its eight tiles along the south edge and the top's strip above them, drawn by flow/common/route_image.tcl from the top's final database (the eco variant's 6_final.odb) without the supply nets.
 
 **Status: not signed off.** No layout with all six RTL changes since
-release 1.0 has been through a whole sign-off run at the top.
+release 1.0 has been built and signed off by one `make signoff` from a
+clean checkout of a single commit.
 
 Run top-22 (runs/top-route.rst, "Run top-22") is the layout that carries
 them: `make signoff` in a clean clone with an empty build folder, started at
@@ -40,20 +41,12 @@ signoff/pending still held a row for run top-21's slew misses, under which
 nothing failed any more; that row is now removed. drc, lvs, routing, ir
 (0.79% VDD, 0.78% VSS against 2.0%, at 180.6 mW over the workload's
 traffic), power, grid, crossings, gatesim, equiv, bench, coverage and
-mutants passed. `make handoff` ended with exit status 0. Of
-scripts/final_checks.sh, flat timing failed in every mode and the top's
-clock aging failed 4 of 10 cases (signoff/pending), and the tile insertion
-check and its bad-input test passed; its other steps had not all ended when
-this was written (runs/top-route.rst, "Run top-22").
-
-The last whole sign-off run at the top is run top-21's (commit 5b162c3,
-five RTL changes, the top as the flow routed it, since its func ECO did not
-route):
-
-    SIGNOFF PASS erft_tile: 26 passed
-    SIGNOFF FAIL erft_dfe (not signed off): 24 passed; failed: electrical; open: slack, clocks, sdc
-    scripts/final_checks.sh: 11 passed, 7 failed (flat timing in four modes, the top's clock aging, the tile insertion constants and their bad-input test)
-    handoff: exit 0
+mutants passed. `make handoff` ended with exit status 0.
+scripts/final_checks.sh passed 11 steps and failed 5: flat timing in func,
+shift, capture and mbist, and the top's clock aging (4 of 10 cases), all in
+signoff/pending. Its last two steps, idle power and shift IR, did not end
+before the session that ran them did, so run top-22 has no figure of
+either (runs/top-route.rst, "Run top-22").
 
 Sign-off's figures (run top-22's after its ECO from its whole sign-off run,
 which equal those of a run of only `slack`, `clocks` and `electrical` on
@@ -144,9 +137,9 @@ ran by hand at commit 22da9fb on a copy of run top-19's func database
 |---|---|---|---|
 | Throughput | 48 symbols per cycle (51 GBd) | 48 | bench `workload` |
 | Latency | 16 cycles or fewer | 13 | bench `workload` |
-| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +7.9 ps (sign-off); top -15.0 ps, 4 endpoints, tile 0's `map_valid_out` into `clone_1_u_word_prefix.u_span2_gate.gate` ENA (sign-off's slack check, func and mbist, after the func ECO); flat timing of the macro not run on it (run top-21: -59.1 ps) | tile-16, top-22 |
-| Hold at FF, 8 ps | not negative | tile +5.7 ps (sign-off); top +4.7 ps in func and mbist, -5.3 ps in shift and -16.2 ps in capture at FF, -63.1 ps at SS in both (sign-off's slack check, after the func ECO); flat timing of the macro not run on it (run top-21: -17.5 ps in func at FF) | tile-16, top-22 |
-| Clock within 30 ps of the common mean | every register, each corner | tile 45.0 ps sign-off skew (tile-10); top meets sign-off's port skew at the output registers (45.3 / 45.9 / 45.2 ps at SS / TT / FF against 47.1) and misses clock-pin slew at TT on 9 of 3,677 pins (75.7 ps against 60) (top-22, after the func ECO); flat timing of the macro in func (run top-21): farthest register a spare flop at 108.2 / 114.8 / 119.3 ps from the common mean at SS / TT / FF (open) | tile-10, top-22, top-21 |
+| Core clock at SS, 5% OCV, 28 ps | 941.18 ps, slack not negative | tile +7.9 ps (sign-off); top -15.0 ps, 4 endpoints, tile 0's `map_valid_out` into `clone_1_u_word_prefix.u_span2_gate.gate` ENA (sign-off's slack check, func and mbist, after the func ECO); flat timing of the macro -8.2 ps in func and mbist | tile-16, top-22 |
+| Hold at FF, 8 ps | not negative | tile +5.7 ps (sign-off); top +4.7 ps in func and mbist, -5.3 ps in shift and -16.2 ps in capture at FF, -63.1 ps at SS in both (sign-off's slack check, after the func ECO); flat timing of the macro +4.7 ps in func, -5.3 ps in shift and -32.6 ps in capture at FF | tile-16, top-22 |
+| Clock within 30 ps of the common mean | every register, each corner | tile 45.0 ps sign-off skew (tile-10); top meets sign-off's port skew at the output registers (45.3 / 45.9 / 45.2 ps at SS / TT / FF against 47.1) and misses clock-pin slew at TT on 9 of 3,677 pins (75.7 ps against 60) (after the func ECO); flat timing of the macro in func: farthest register the spare flop spare_1_7_7 at 117.3 / 115.3 / 114.7 ps from the common mean at SS / TT / FF (open) | tile-10, top-22 |
 | Tile shape | 2:3 at 52% | 2:3 core, die 76.7 x 113.9 um (8,736.9 um2, goal 9,500), 52.0% routed | tile-10 |
 | Top utilization | 53% | 53.7% over the core, 15.9% over the strip (final database) | top-21 |
 | Channels | 10 um or less | 7.99 um | top-21 |
