@@ -62,13 +62,14 @@ whole sign-off run):
 | slew (electrical) | met (worst 298.1 ps against 320) | 3 pins over, worst 340.2 ps | met |
 | clock-pin slew at TT (limit 60 ps) | 9 of 3,677 pins over, worst 75.7 ps (`u_word_prefix.span2[334]` CLK) | the same, 75.2 ps | met |
 | port-register skew, SS / TT / FF (limit 47.1) | met: 45.3 / 45.9 / 45.2 ps | met: 45.4 / 46.0 / 45.2 ps | 89.3 / 70.6 / 59.2 ps |
-| sdc | not run | not run | sign-off's own 'tool:' rows, below |
+| sdc | open on sign-off's own 'tool:' rows, below | not run | open on the same rows |
 
 Against release 1.0, run top-22 after its ECO equals it in func setup
 (-15.0 ps, one endpoint more), meets func hold and slew as it did (func
 hold at TT with 4.8 ps less margin), is better in test-mode hold and port
-skew, and is worse in clock-pin slew at TT, which release 1.0 met: nine
-clock pins of one word-prefix leaf, not traced further. The tree stage's
+skew, and is worse in clock-pin slew at TT, which release 1.0 met (nine
+clock pins of one word-prefix leaf whose global route runs 22 um north and
+back) and in the top's clock aging (4 of 10 cases against 3; signoff/pending). The tree stage's
 test-mode hold repairs now read the clock-gate copies (below), which took
 the test-mode hold at FF from -46.5 ps (run top-21) to -8.7 and -12.8 ps.
 The remaining test-mode miss at SS is the AXI registers' early test clock
