@@ -472,6 +472,31 @@ taps included.
      - 0
      - 5,741.7
      - not read
+   * - tile-17
+     - erft_tile
+     - GDS after its ECO, in run top-23's ``make signoff`` (a clean clone of
+       commit 7257ae9); the same figures as tile-16, whole sign-off run
+       passes
+     - +7.9
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 4,295.4
+     - 52.0%
+   * - top-23
+     - erft_dfe
+     - detailed route of run top-23's ``make signoff`` (clean clone of
+       commit 7257ae9), before its func ECO, which was stopped in its
+       route's new session; the ECO's own
+       extraction at SS (setup) and FF (hold)
+     - -68.5
+     - not read
+     - -1.7 (func, FF)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 Records
 -------

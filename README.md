@@ -18,6 +18,18 @@ The routed macro of run top-22 after its func ECO (671.1 x 229.2 um), with its e
 release 1.0 has been built and signed off by one `make signoff` from a
 clean checkout of a single commit.
 
+Run top-23 (runs/top-route.rst, "Run top-23") is `make signoff` in a clean
+clone of commit 7257ae9, which adds the flow's two answers to the figures
+in which run top-22 falls behind release 1.0 (clock-pin slew at TT and the
+top's clock aging, below). Its tile (tile-17) passed its whole sign-off
+run with tile-16's figures. The run was stopped in the top's func ECO,
+before the top's sign-off run, so it has no sign-off figure of the top. On
+its routing stage's global routes every register clock pin read 43.0 ps or
+less at SS (run top-22: 82.2 ps); its ECO's first round ended at -37.2 ps
+of setup on its estimate (top-22: -7.9 ps). A whole `make signoff` now
+takes about seven hours on this machine, 2 h 16 min of it in the tree
+stage's capture hold session.
+
 Run top-22 (runs/top-route.rst, "Run top-22") is the layout that carries
 them: `make signoff` in a clean clone with an empty build folder, started at
 commit 630d264, stopped in the top's tree stage by a global-routing error,
